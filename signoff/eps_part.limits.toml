@@ -1,0 +1,30 @@
+# Riomar-EPS partition (four lanes, four kernel SRAMs): the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+
+# 17,000 planned cells per partition; ceiling at twice that
+cells = 34000
+
+[limits]
+# The partition's share of the 2% rail limit at 1.25 times the heavier workload
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[decks]
+density = true
+
+# Core clock: 133.33 MHz in function and memory BIST, 25 MHz in scan shift
+[[timing.clock]]
+name = "clk"
+modes = ["func", "bist"]
+period_ns = 7.5
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
