@@ -280,9 +280,11 @@ Frames
 
 A frame is six bytes on consecutive ``ring_clk`` cycles with ``ring_in_valid``
 high: a header, a register address and four data bytes, least significant
-first. The node passes every byte to ``ring_out_data`` one ``ring_clk`` cycle
-later. A frame whose valid drops before its sixth byte is passed on but not
-served. Header bits:
+first. The node passes every byte to ``ring_out_data`` six ``ring_clk`` cycles
+(one frame) later, so that it can rewrite the header once the whole frame is
+in. A frame whose valid drops before its sixth byte is passed on but not
+served, and the rest of a frame that began while the node was in reset is
+dropped. Header bits:
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +363,7 @@ All registers are 32 bits; unused bits read 0.
    * - 0x0D
      - ``START_IGNORED``
      - RW
-     - ``[15:0]`` ignored starts, saturating; any write clears it
+     - ``[15:0]`` ignored starts, saturating; any write clears it. The count can lag the starts by about 1 us
    * - 0x0E
      - ``KERNEL_ADDR``
      - RW
