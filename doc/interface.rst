@@ -375,7 +375,7 @@ All registers are 32 bits; unused bits read 0.
    * - 0x10
      - ``KERNEL_HIGH``
      - W
-     - Writes ``{KERNEL_HIGH, KERNEL_LOW}`` at ``KERNEL_ADDR`` in all 16 SRAMs, then ``KERNEL_ADDR`` increments
+     - Writes ``{KERNEL_HIGH, KERNEL_LOW}`` at ``KERNEL_ADDR`` in all 16 SRAMs. ``KERNEL_ADDR`` increments when the node sends the write, also if the core then refuses it, and not when the node refuses it
    * - 0x11
      - ``ERROR``
      - RW
@@ -407,9 +407,9 @@ Reset values are those of the reset setting; ``KERNEL_ADDR``, ``KERNEL_LOW``,
    * - ``[7]``
      - a request to the core is in flight
    * - ``[15:8]``
-     - commit sequence number of the last commit sent
+     - commit sequence number of the last commit sent (1 to 255, wrapping past 0)
    * - ``[23:16]``
-     - sequence number of the last ready event
+     - sequence number of the last ready event (0 after a core reset)
 
 .. list-table:: ``ERROR``
    :header-rows: 1
@@ -556,3 +556,9 @@ Where requests meet
      - Ignored, the TAP stays in Test-Logic-Reset
    * - ``start`` in the first two ``clk`` edges after ``rst_n`` rises
      - Ignored and not counted
+   * - Start and the first kernel write of a reload in one cycle
+     - The start wins and the write is refused, ``ERROR[1]``
+   * - Set kernel valid during BIST
+     - Does nothing, kernel valid stays clear
+   * - ``START_IGNORED`` cleared while ignored starts are still crossing
+     - Those starts are counted after the clear

@@ -1,4 +1,4 @@
-// Riomar-EPS shared constants
+// Riomar-EPS common constants
 
 package eps_pkg;
 

@@ -193,14 +193,18 @@ module eps_ring_node
 
   // track commits and busy
   logic [7:0] commit_seq;
+  logic [7:0] next_commit_seq;
   logic [7:0] last_ready_seq;
   logic busy;
+
+  // Skip 0, which is the ready number after a core reset
+  assign next_commit_seq = (commit_seq == 8'hFF) ? 8'd1 : commit_seq + 8'd1;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       commit_seq <= '0;
     end else if (commit_sent) begin
-      commit_seq <= commit_seq + 8'd1;
+      commit_seq <= next_commit_seq;
     end
   end
 
@@ -258,7 +262,7 @@ module eps_ring_node
       request_level <= shadow_level;
       request_amplitude <= shadow_amplitude;
       request_shape <= shadow_shape;
-      request_seq <= commit_seq + 8'd1;
+      request_seq <= next_commit_seq;
     end
 
     if (control_sent) begin

@@ -1,0 +1,254 @@
+Riomar-EPS design review
+========================
+
+Before design work the plan was checked by working concrete cases through
+it by hand. The cases covered settings at their limits, mode and reset
+changes, area and pin counts against the floorplan, and timing and power
+budgets across the hierarchy. Every fault that could be shown with a
+failing case is listed below with its fix and the run that covers it. Rows
+R1 to R11 come from the first review of the plan and S1 to S5 from a second
+reading. Rows S6 to S11 come from checking ``doc/interface.rst`` against the
+plan and the RTL, and their fixes are not yet written into the interface.
+
+Testbench runs are named by their ``+test=`` plusarg. None of the covering
+runs or scripts has been run yet, because the testbench results come later
+and nothing has been placed or routed. A row whose covering case still has
+to be added to a run says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With sample n owning the edges in [n, n + 1), a rise at exactly
+       D = 3.0 (level already high) and one at D = 3.0 + 2^-12 (level still
+       low) read the same kernel word, so one of them came out as a
+       full-amplitude spike or an unfiltered step. Tap 0 carried no shape.
+     - serious
+     - A sample at time n owns the edges in (n - 1, n], its naive level is
+       the pulse state at n, and the phase is the time since the edge.
+     - ``test=edges`` (edges on, just before and just after sample instants,
+       falls at integer fall times), ``test=random``. Not yet run.
+   * - R2
+     - With P = 37.25, D = 37.0 and W = 10.0, samples 0 to 9 after a start
+       were high, the tail of a pulse that never began, with an unfiltered
+       step. A restart while high dropped the level without a falling residual.
+     - serious
+     - Lanes stay low and ignore falls until armed. A start while running
+       is ignored and counted. A stop lets the pulse in flight finish.
+     - ``test=tail_stop`` (D + W > P, start while running, stop in
+       mid-pulse). Not yet run.
+   * - R3
+     - A commit from P = 1000 to P = 16 + 2^-12 while running left lanes at
+       t = 999, above the new period, for about four million cycles. A
+       start during the phase set-up mixed old and new start phases across
+       partitions. Kernel writes had no stopped state to wait for at full
+       rate.
+     - serious
+     - Double-buffered configuration in every partition, swapped for all 16
+       lanes at the first start after ready. Busy from commit to ready.
+       Kernel writes only while stopped.
+     - ``test=commit`` (commit while running, start at every cycle offset of
+       the set-up), ``test=reload`` (kernel write while running refused).
+       Not yet run.
+   * - R4
+     - After MBIST_RUN the TAP's request toggle is 1. A lone ``trst_n``
+       returned it to 0, the core took that as a new request, and BIST
+       overwrote all 16 kernels. A lone ``ring_rst_n`` after an odd number
+       of commits committed the reset values, and a lone ``rst_n`` raised a
+       false status event.
+     - serious
+     - Each reset is synchronized into the partner domain. While either
+       side is in reset the receiver's reference follows the sender and
+       the sender refuses requests. Reset values form a legal setting.
+     - ``test=resets`` (each reset alone in mid-traffic, an access in the
+       first cycle after each reset). Not yet run.
+   * - R5
+     - With MBIST_RUN at full rate, lanes drove A_MEN in the cycle before
+       A_BIST_EN rose, which the SRAM datasheet forbids, and after BIST the
+       engine ran on the last March background as its kernel.
+     - serious
+     - BIST stops the engine first, and functional reads end two cycles
+       before A_BIST_EN rises. BIST clears kernel valid, so starts are
+       refused until a reload. A core reset clears the enables before
+       A_BIST_EN falls.
+     - ``test=mbist`` (MBIST_RUN at full rate) and the assertion in
+       ``eps_kernel_ram`` that no SRAM operation lies within one cycle of an
+       A_BIST_EN change. Not yet run.
+   * - R6
+     - A 160 um centre column had to hold the top's 14,000 cells (about
+       240,000 um2 against 203,000 um2) and about 450 vertical nets against
+       about 400 usable tracks.
+     - serious
+     - Control logic moved to the south strip. The column is about 300 um
+       wide, sized from a track count at the die centre, and the outline is
+       about 3560 x 1780 um.
+     - Track count in ``doc/plan.rst`` (a derivation). Global-route
+       congestion report of the top with the column's overflow, not yet
+       run.
+   * - R7
+     - ``tdo`` launched on the falling edge of the 50 ns ``tck`` with a
+       25 ns output delay to the next rising edge leaves -0.22 ns before
+       clock-to-output, about -0.9 ns of slack at every corner.
+     - serious
+     - ``tdo`` stays on the falling edge as IEEE 1149.1 requires, and its
+       half-period output delay is counted from that edge
+       (``-clock_fall``), with the reason beside the constraint.
+     - Sign-off timing of ``tdo`` in every mode and corner. Not yet run.
+   * - R8
+     - In scan shift every SRAM control flop shifts random data while the
+       SRAM clocks run, so A_BIST_EN toggles next to operations on both
+       ports in every cycle.
+     - moderate
+     - Memory enables and A_BIST_EN are held low while ``test_mode`` is
+       high. BIST runs with ``test_mode`` low, and ``test_mode`` clears
+       kernel valid.
+     - Scan shift simulation through every chain, with the
+       ``eps_kernel_ram`` assertion of R5 active. Not yet run.
+   * - R9
+     - SRAM input hold at the slow corner is 0.76 to 1.1 ns against 0.27 to
+       0.39 ns of clock-to-output in the driving flops. About 2,400 pins
+       would need delay cells, 600 to 1,200 cells per partition that were
+       in no budget.
+     - moderate
+     - Bit masks tied high. Hold is met by an earlier SRAM clock branch
+       within the skew target, or by delay cells counted in the cell
+       budget.
+     - Hold at slow and fast after the clock tree, and the cell count by
+       class in the run record. Not yet run.
+   * - R10
+     - Crossbar registers balanced to the partition clock pins were about
+       1 ns early against the partition registers behind their own trees,
+       which gave a flat skew of about 1 ns and hold misses on every
+       ``spill_in`` bit.
+     - moderate
+     - Top registers are balanced against the partition register arrival
+       taken from the partition timing views.
+     - Flat skew and insertion script over both levels, and flat hold. Not
+       yet run.
+   * - R11
+     - Spares placed only in logic regions left decap-only rows of the
+       south strip up to 1,200 um from a spare group, against the 150 um
+       rule.
+     - moderate
+     - Spare grid over every row region of both levels, pitch at most
+       200 um.
+     - Spare-distance script over every standard cell of each level. Not
+       yet run.
+   * - S1
+     - With P = 16, W = 8 and D = 12, lanes 0 to 11 hold folded time 0 to
+       11 for ever and never reached the delay. Lanes 0 to 3 carry samples
+       16 to 19 of every pulse and stayed low, so each pulse was cut to
+       four samples and ended in an unfiltered step.
+     - serious
+     - Arming follows the unfolded sample number, so sample n is armed
+       when n >= D. Note that the step is 0 here, so no lane ever sees its
+       time wrap, and arming cannot wait for a wrap.
+     - ``test=arming``. Not yet run.
+   * - S2
+     - With P = 16, W = 8 and D = 4, a stop suppressed the rising edges,
+       but the lanes' naive levels still rose with the next period, which
+       gave an extra pulse with an unfiltered rise.
+     - serious
+     - After a stop at sample n_s, sample n keeps its level and edges only
+       for a pulse that rose before the stop (r >= n - n_s + 1).
+     - ``test=tail_stop``. Not yet run.
+   * - S3
+     - New level and amplitude were applied to samples still in the
+       pipeline. ``dac_data`` jumped about 8 cycles before sample 0, and a
+       quick restart scaled the old pulse's tail.
+     - moderate
+     - The swap strobe travels with sample 0 and replaces the amplitude at
+       E10 and the level at E11.
+     - ``test=commit``, ``test=tail_stop``. Not yet run.
+   * - S4
+     - A start could be accepted halfway through a kernel reload, so the
+       engine ran on a table of old and new words.
+     - serious
+     - Kernel valid is cleared at the first accepted kernel write.
+     - ``test=reload``. Not yet run.
+   * - S5
+     - After a core reset the four identical partitions held identical
+       start phases, and a start without a commit left the DAC stuck high.
+     - serious
+     - Phase set-up runs on the reset setting after every core reset, and
+       starts are refused until ready. Each partition gets its index on
+       tied pins (``cfg_part``).
+     - ``test=reset_start``. Not yet run.
+   * - S6
+     - The interface passes every ring byte on one ``ring_clk`` cycle later,
+       but the served and refused bits sit in the header. Whether a frame
+       is served or refused is known only at its sixth byte, because an
+       illegal commit needs the address byte and a frame cut after its
+       third byte must not be served. By then the header has already left
+       the node.
+     - serious
+     - The node holds every byte for one frame (six ``ring_clk`` cycles) and
+       sets both bits as the header leaves, as ``eps_ring_node`` does. The
+       interface must state the six-cycle delay.
+     - An illegal commit and a frame cut after its third byte, checked at
+       ``ring_out_data``. Case to be added.
+   * - S7
+     - A start and the first kernel write are decided in the same core
+       cycle. The start sees kernel valid still set and is accepted, and
+       the write then reaches single-port SRAMs that the lanes read in
+       every cycle, so the run begins on a half-written table. The
+       interface has no row for this meeting.
+     - moderate
+     - The start wins and the kernel write is refused (``ERROR[1]``), as
+       ``eps_start`` decides it. The interface needs the row.
+     - ``test=reload``, start in the cycle of the first kernel write. Case
+       to be added.
+   * - S8
+     - ``CONTROL.set kernel valid`` is performed while a BIST run is active,
+       after the run has cleared kernel valid. Valid then reads 1 with a
+       March background in all 16 SRAMs, and the next start runs on it (the
+       R5 failure by another route). The interface does not say what such
+       a set does.
+     - moderate
+     - Kernel valid is held clear for the whole run, including the wait
+       for the engine to stop, as ``eps_start`` does. The interface needs
+       the row "set kernel valid during BIST does nothing".
+     - ``test=mbist``, a set of kernel valid during the run. Case to be
+       added.
+   * - S9
+     - A ``KERNEL_HIGH`` write that the core refuses because the engine
+       runs still advances ``KERNEL_ADDR`` in ``eps_ring_node``, while one
+       refused in the node does not. The interface only says that the
+       address increments, so a bench cannot predict the address after a
+       refused write.
+     - minor
+     - The interface must state that ``KERNEL_ADDR`` increments on every
+       kernel write sent to the core, refused there or not, and not on one
+       refused in the node. After ``ERROR[1]`` software writes
+       ``KERNEL_ADDR`` again.
+     - ``test=reload``, a kernel write while running followed by a
+       reload. Case to be added.
+   * - S10
+     - The commit number is 8 bits, so the 256th commit carries number 0,
+       which is also the number of the ready event after a core reset. A
+       lone ``rst_n`` that drops that commit leaves busy clear and the
+       ready number equal to the commit number, so software takes the
+       reset setting for its own.
+     - minor
+     - Commit numbers run from 1 to 255 and skip 0, and the interface gives
+       0 as the ready number after a core reset.
+     - ``test=resets``, ``rst_n`` during the 256th commit. Case to be
+       added.
+   * - S11
+     - ``start`` is high for 16 core cycles while the engine runs, which
+       gives 16 ignored starts in 120 ns. A crossing that carries one event
+       per handshake into the 40 ns ``ring_clk`` domain passes at most three
+       of them in that time, and ``START_IGNORED`` loses the rest.
+     - moderate
+     - The core keeps a count of ignored starts not yet passed on and sends
+       one event per handshake until it is empty (``doc/plan.rst``). The
+       interface must say that a clear can meet events still in the
+       crossing, which are counted after it.
+     - ``test=random``, bursts of starts while running, read after the
+       crossing drains. Case to be added.

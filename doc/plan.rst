@@ -1,0 +1,650 @@
+Riomar-EPS design plan
+======================
+
+Riomar-EPS is the digital core of a single-channel SiGe pulse generator for
+bench instruments. You program one pulse (period, delay, width, level,
+amplitude and edge shape), and every core cycle the block hands 16
+band-limited 14-bit samples to the on-chip 2.133 GS/s DAC, which lies outside
+the block. The core clock is the DAC rate divided by 16, 133.33 MHz (7.5 ns).
+The block is built in IHP SG13G2 as four hardened partitions ``eps_part``
+(``u_part0`` to ``u_part3``), each with four sample lanes and four
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAMs, under the top ``riomar_eps``. About
+82,000 placed cells are planned, 17,000 in each partition and 14,000 at the
+top.
+
+This page is the specification that the implementation follows. Everything
+that is seen at the ports and in the registers, the sample arithmetic and the
+outcome of every request is defined in ``doc/interface.rst``, and the common
+constants are in ``rtl/eps_pkg.sv``. This page does not repeat them.
+
+Function
+--------
+
+Sample ``n`` of the output stream belongs to lane ``n mod 16``, and lane ``k``
+sits in partition ``k / 4`` at local lane ``k mod 4``. Each lane keeps its
+time modulo the period in a phase accumulator that advances by 16 samples in
+one cycle. It compares that time with the delay and the fall time to find a
+rising or falling edge and its phase, and it derives the naive (unfiltered)
+level of its sample. An edge reads the lane's kernel SRAM at
+``{shape, phase}``. The word holds ``KERNEL_TAPS`` signed residuals of a
+causal band-limited step, one for the edge's own sample and one for each
+following sample.
+
+Each partition adds the residuals that fall on its own four lanes and sends
+the rest (spill) to the overlap crossbar at the top. The crossbar adds the
+spill of the two earlier partitions for every lane and returns the sum to
+the partition that owns the lane. Spill past lane 15 is held one cycle and
+returned to partitions 0 and 1. The owning partition adds its own sum, the
+returned sum and the naive level, multiplies by the amplitude, adds the
+level and saturates.
+
+The top also holds the start and stop control, the phase set-up that
+computes the step, the fall time and the 16 start phases after every commit,
+the register ring node, the memory BIST controller and an IEEE 1149.1 TAP.
+The engine sustains 16 samples and up to 16 edges per cycle (one edge per
+lane), down to a period of two samples.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Format
+   * - Period, delay, width, lane time
+     - Unsigned Q24.12 sample counts, 36 bits
+   * - Edge phase
+     - Bits ``[11:6]`` of the time since the edge, 64 phases
+   * - Kernel word
+     - 64 bits, ``KERNEL_TAPS`` signed residuals of ``64 / KERNEL_TAPS`` bits
+       (rounded down)
+   * - Level
+     - Unsigned 14-bit DAC code
+   * - Amplitude
+     - Signed 15-bit code
+   * - Sample
+     - Unsigned 14 bits, saturated to 0 to 16383
+
+Legal settings, the reset setting and the sample arithmetic are given in
+``doc/interface.rst``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Level
+     - Job
+   * - ``eps_lane`` (4 per partition)
+     - partition
+     - Phase accumulator, arming, edge compare, phase, naive level, SRAM
+       read request
+   * - ``eps_kernel_ram`` (4 per partition)
+     - partition
+     - SRAM wrapper with the functional port, the broadcast kernel write,
+       the BIST port and collar, and the read data register
+   * - ``eps_residual``
+     - partition
+     - Signed residuals, partial sums for the own lanes and the spill
+       positions
+   * - ``eps_output``
+     - partition
+     - Own sum plus returned sum plus naive level, product with amplitude,
+       level, saturation
+   * - ``eps_part_cfg``
+     - partition
+     - Pending and active configuration, swap at start, kernel write staging
+   * - ``eps_overlap``
+     - top
+     - Overlap crossbar, including the one-cycle hold of spill past lane 15
+   * - ``eps_phase_init``
+     - top
+     - Step, fall time and start phases, written into the pending sets over
+       the configuration bus
+   * - ``eps_start``
+     - top
+     - Start capture, accept rule, stop and engine state, kernel valid
+   * - ``eps_ring_node``
+     - top, ``ring_clk``
+     - Ring framing, shadow registers, requests, status
+   * - ``eps_cfg_xfer``
+     - top
+     - Requests from the ring to the core and status back
+   * - ``eps_mbist``
+     - top
+     - March C- over all 16 SRAMs at core speed
+   * - ``eps_tap``
+     - top, ``tck``
+     - IEEE 1149.1 TAP controller
+   * - ``eps_dac_out``
+     - top
+     - 224-bit DAC output register bank
+   * - ``eps_sync``, ``eps_reset_sync``, ``eps_clock_gate``
+     - both
+     - Two-flop synchronizer, reset synchronizer, clock gate
+       (``sg13g2_slgcp_1`` with test enable)
+
+Pipeline
+--------
+
+Every partition port except clock, reset and scan is registered inside the
+partition, with at most a buffer between pin and register. The SRAM is read
+from registered address pins and its data goes straight into a register,
+because its clock-to-output at the slow corner is about 5.2 ns of the 7.5 ns
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 60 32
+
+   * - Edge
+     - Register
+     - Place
+   * - E0
+     - ``start`` captured
+     - Top, north end of the centre column
+   * - E1
+     - ``start_go`` and ``start_stop`` in the partition input registers
+     - Partition input registers
+   * - E2
+     - Lane time loaded (at start) or advanced, active set swapped
+     - Partition lanes
+   * - E3
+     - Edge register (valid, polarity, phase, shape), which drives the SRAM
+       address, and naive level
+     - Partition lanes
+   * - E4
+     - Address sampled
+     - SRAM
+   * - E5
+     - SRAM word registered
+     - ``eps_kernel_ram``
+   * - E6
+     - Signed partial sums, ``spill_out`` registered
+     - Partition
+   * - E7
+     - Crossbar sums registered
+     - Top, centre column
+   * - E8
+     - ``spill_in`` registered, own sums delayed two cycles to meet it
+     - Partition input registers
+   * - E9
+     - Total residual plus naive level
+     - Partition
+   * - E10
+     - Product with amplitude
+     - Partition
+   * - E11
+     - Level added, saturated, ``sample_out`` registered
+     - Partition output registers
+   * - E12
+     - ``dac_data`` registered
+     - Top, DAC bank at the west end of the south strip
+
+The first sample of a run appears on ``dac_data`` at E12, 12 cycles after
+``start`` is captured. The limit is 15 cycles, so three cycles remain for a
+retiming register on the long route to the DAC bank or a second multiplier
+stage if timing needs them. The swap strobe of a start travels down the
+pipeline with sample 0 and replaces the amplitude at E10 and the level at
+E11, so samples still in flight keep the old values.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 40
+
+   * - Clock
+     - Period
+     - Pin
+     - Source
+   * - ``clk``
+     - 7.5 ns (40 ns in ``shift``)
+     - Southwest corner
+     - DAC clock divider
+   * - ``ring_clk``
+     - 40 ns
+     - North edge
+     - Register ring clock, asynchronous
+   * - ``tck``
+     - 50 ns
+     - North edge
+     - TAP clock, asynchronous
+
+The three clocks are asynchronous to each other. Setup uncertainty is
+0.22 ns and hold uncertainty 0.05 ns on every clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 12 14 26
+
+   * - Mode
+     - Clocks
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - Nominal periods
+     - 0
+     - 0
+     - Normal operation
+   * - ``shift``
+     - Every clock at 25 MHz or slower
+     - 1
+     - 1
+     - Scan load and unload
+   * - ``bist``
+     - Nominal periods, BIST at core speed
+     - 0
+     - 0
+     - Memory BIST started from the TAP
+
+Each domain has its own active-low reset (``rst_n``, ``ring_rst_n``,
+``trst_n``) with asynchronous assertion and release synchronized by
+``eps_reset_sync`` in its own clock. While ``test_mode`` is high the pin
+bypasses the synchronizer. The core reset reaches the four partitions as
+their ``rst_n`` port from one synchronizer at the top, and its recovery and
+removal are timed like data.
+
+Four kinds of signal cross between the domains. Requests go from the ring
+to the core as a held payload qualified by a synchronized toggle. Status
+comes back through per-bit synchronizers on quasi-static bits, and events
+through a handshake. The BIST start goes from the TAP to the core, and the
+BIST result returns with done synchronized and the result bits qualified by
+done. Each reset is also synchronized into the partner domains, so a reset
+of one side is never seen as a request or an event.
+
+The status handshake carries one event in about four ``ring_clk`` cycles
+(160 ns), but an ignored start can come in every core cycle. The core
+therefore keeps a count of ignored starts not yet passed on and sends one
+event per handshake until the count is empty, so the ring count lags but
+loses nothing.
+
+Operation
+---------
+
+After reset the engine is stopped and emits the level on every lane. You
+prepare a pulse by writing the shadow registers over the ring and committing
+them. The core computes the step, the fall time and the 16 start phases and
+writes them into the pending set of every partition, and then reports
+ready. A ``start`` replaces the active set by the pending set for all 16
+lanes in one cycle and begins sample 0. A commit while running only fills
+the pending set, so the running pulse is never disturbed.
+
+A stop (over the ring, or from a BIST request) suppresses new pulses and
+lets the pulse in flight end with its own falling edge. Kernel words are
+written over the ring while the engine is stopped, and you set kernel valid
+after the last word. Starts are refused while the pending set is not ready,
+the kernel is not valid, a BIST run is active or the engine is not stopped.
+The exact rules, the arming of lanes, the stop rule and the outcome of every
+meeting of requests are in ``doc/interface.rst``.
+
+Test
+----
+
+The design has full scan. Flip-flops are replaced by scan flops after the
+floorplan and stitched by location after global placement. There are eight
+chains at the top. Each partition carries two, and top flops are spread over
+the eight chains ahead of the partition segments. A chain crosses clock
+domains only through a lockup latch and never ends on the first stage of a
+synchronizer. The TAP controller and the spare cells stay off the chains.
+Every clock gate takes ``scan_en`` on its test enable.
+
+The memory BIST runs March C- (``up w0``, ``up r0 w1``, ``up r1 w0``,
+``down r0 w1``, ``down r1 w0``, ``up r0``) over all 256 words of all 16
+SRAMs at once, for each of the four data backgrounds. That is 10 operations
+per word, 2,560 cycles per background and 10,240 cycles in all, about 77 us
+at 7.5 ns (derived). The run is requested and read through the TAP, and each
+SRAM has its own fail bit.
+
+Spare-cell groups (NAND, NOR, inverter, multiplexer and one flip-flop, inputs
+tied) are placed on a grid of at most 200 um pitch over every row region of
+both levels, decap-only regions included. The grid is laid out per region,
+with its outer nodes at most half a pitch inside the region's edge. A point
+of a square grid of pitch 200 um is at most 141 um from a node, which meets
+the rule that every standard cell lies within 150 um of a spare group.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The four SRAMs of a partition sit in two rows of two, along the north edge
+(orientation R0) and the south edge (orientation MX), with their pins facing
+a central logic band. No logic is trapped behind an SRAM and no signal needs
+to cross one, which matters because Metal5 is the only signal layer open
+over them. The gap between the two SRAMs of a row and the clearance to the
+partition edge carry no rows, so the band is the partition's only row
+region. All signal pins are on one short edge within the band's span. At
+eight taps the partition has 242 pins including the clock (derived from the
+port list), which need about 100 um of the edge on Metal3 and Metal5.
+
+Top
+~~~
+
+The outline is a 2:1 rectangle, long side east-west. The west column of
+partitions is placed R0 and the east column MY, so every port edge faces the
+centre column. The rows of partitions are separated by 40 um channels.
+
+::
+
+    north edge: ring, start, TAP, reset and scan pins (centre column)
+    +---------------------+-------+---------------------+
+    | u_part2   R0        |       | u_part3   MY        |
+    |  lanes 8-11  ports >| centre|< ports  lanes 12-15 |
+    +---------------------+ column+---------------------+  40 um channel
+    | u_part0   R0        |       | u_part1   MY        |
+    |  lanes 0-3   ports >|       |< ports  lanes 4-7   |
+    +---------------------+-------+---------------------+
+    | south strip: DAC bank at the west end, control logic, clock trunk |
+    +-------------------------------------------------------------------+
+    clk pin at the southwest corner, dac_data on the west edge, southern half
+
+The centre column holds the crossbar at the level of the channel, which is
+the centre of the four partitions' port edges, and the start register at its
+north end beside the ``start`` pin. The south strip holds the DAC bank at its
+west end, the configuration, phase set-up, BIST, ring and TAP logic at the
+foot of the column, and the clock trunk. Ring and TAP pins on the north edge
+reach that logic down the column, which their half-period budgets allow. The
+top's low utilization is filled with decap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Pins
+     - Place
+   * - ``clk``
+     - Southwest corner
+   * - ``dac_data[223:0]``
+     - Southern half of the west edge
+   * - ``start``, ring, TAP, resets, scan and test pins
+     - North edge, over the centre column
+
+Clock tree
+----------
+
+The core clock tree is designed rather than left to the tree builder alone.
+A trunk runs from the southwest pin east along the south strip and up the
+centre column to an H-tree branch near the die centre. The branch sits at
+the level of the channel, where it is equally far from the four partition
+clock pins (each on its partition's port edge), and it also feeds the
+crossbar registers. The DAC bank sits near the pin, so its clock is tapped
+from the trunk and padded up to the tree's arrival, because sign-off expects
+registers on port paths close to the mean clock arrival.
+
+Top registers are balanced against the partition register arrival (clock
+pin plus the partition's own insertion, from its timing views), not against
+the partition clock pins. The SRAMs need up to about 1.1 ns of input hold at
+the slow corner. This is met by clocking each SRAM from an earlier branch
+within the skew target, which also lengthens the read path, or by delay
+cells counted in the cell budget. The targets are an insertion delay of at
+most 5.1 ns and a skew of at most 0.7 ns, measured flat over every register
+and SRAM clock pin of both levels. Because of the DAC budget below, the tree
+should land near 3 ns.
+
+Power
+-----
+
+A partition's grid uses Metal5 and TopMetal1, with its power pins on
+TopMetal1. The Metal5 straps cross the SRAMs' Metal4 supply pins, and
+``VDDARRAY`` joins ``VDD``. The top routes signals up to TopMetal1 and
+carries power on TopMetal1 (outside the partitions) and TopMetal2
+(everywhere), which joins the partitions' TopMetal1 pins. The block is fed
+through five taps per rail in all, on the north and east edges, and these
+taps are the sources of the IR analysis. The southwest corner, which holds
+the DAC bank and the clock root, is the farthest from every tap.
+
+Scan shift and capture switch far more of a design than functional
+operation does. Power Aware Shift and Capture ATPG Methodology for Low Power
+Designs reports test power well above functional power (section I,
+Introduction, and section VI, Results), and Capture Power Reduction for
+At-Speed Scan-Based Testing Using Layout-Aware Location X-Filling ties that
+excess switching to IR drop (abstract). The IR check therefore takes the
+heavier of the full-rate workload (two-sample period, every lane switching)
+and scan shift at 25 MHz. Both are simulated on the final netlist, both
+powers are recorded, and the heavier one feeds the sign-off IR check.
+
+Sizes and budgets
+-----------------
+
+Every figure in this section is a derivation from the specification, the
+SRAM abstract and the port list, or an estimate where marked. Figures that
+depend on the cell area wait for the first synthesis.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The width is set by the two SRAMs of a row. The height is the two SRAM rows
+with their halos plus a band that holds the cells at 52% utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - Quantity
+     - Value
+     - Basis
+   * - SRAM width ``Ws`` and height ``Hs``
+     - 784.48 um, 118.78 um
+     - SRAM abstract
+   * - Gap between the SRAMs of a row ``g``
+     - 20 um
+     - Two 10 um halos
+   * - Clearance to the partition edge ``c``
+     - 10 um
+     - Chosen
+   * - Halo between an SRAM row and the band ``h``
+     - 10 um
+     - Chosen
+   * - Width ``Wp = 2 Ws + g + 2 c``
+     - 1608.96 um, about 1610 um
+     - Derived
+   * - Cell area ``A``
+     - Measured at first synthesis
+     - Not yet measured
+   * - Band height ``hb = A / (0.52 Wp)``
+     - From ``A``
+     - Derived
+   * - Height ``Hp = 2 (c + Hs + h) + hb = 277.56 um + hb``
+     - From ``A``
+     - Derived
+
+Before synthesis the height was estimated at 580 to 650 um. That estimate
+serves only the first outline below and is replaced by the measured figure.
+
+Centre column
+~~~~~~~~~~~~~
+
+The column is sized from the nets that cross it at the die centre, between
+the south pair's port edges and the crossbar. The count below is taken at
+eight taps from the port list. Broadcast buses are counted once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Nets
+     - Count
+   * - ``spill_out`` of the south pair, up to the crossbar (2 x 70)
+     - 140
+   * - ``spill_in`` of the south pair, down from the crossbar (2 x 44)
+     - 88
+   * - ``sample_out`` of the north pair, down to the DAC bank (2 x 56)
+     - 112
+   * - Configuration bus to the north pair (common address and data, one
+       write strobe each)
+     - 42
+   * - BIST controls (broadcast) and fail flags of the north pair
+     - 23
+   * - Start capture down, ``start_go`` and ``start_stop`` up
+     - 3
+   * - Scan, ``scan_en``, ``test_mode`` and ``rst_n`` of the north pair
+     - 11
+   * - Ring, TAP, reset, scan and test pins of the north edge, to and from
+       the south strip
+     - 42
+   * - ``ring_clk`` and ``tck``
+     - 2
+   * - Total
+     - 463
+
+The cut above the crossbar carries the north pair's spill instead of the
+south pair's, and gives the same total. Metal2 and Metal4 run vertically at
+0.48 um pitch, which gives 4.17 tracks per um of width. With about 60% of
+them usable, 463 nets need about 185 um, rounded up to 200 um for the clock
+branch and repeaters. TopMetal1 is kept for the top's power and not counted.
+The column's own cells need about another 100 um (the crossbar holds 176
+register bits of returned sums and 100 bits of held spill at eight taps,
+plus 16 adders, the start register and repeaters), so the column is about
+300 um wide. The global-route congestion report of the top confirms it.
+
+Die outline
+~~~~~~~~~~~
+
+The die is bound by its width. With a margin ``m`` of 20 um on every side:
+
+* width ``Wd = 2 Wp + Wc + 2 m = 2 x 1610 + 300 + 40 = 3560 um``, where
+  ``Wc`` is the column width
+* height ``Hd = Wd / 2 = 1780 um``
+* south strip height ``Hd - 2 m - 40 - 2 Hp = 1700 um - 2 Hp``
+
+At the estimated partition height of 580 to 650 um the south strip is 400 to
+540 um tall (estimate). The outline is fixed at RTL freeze from the measured
+partition height and the column count. If the measured height leaves too
+short a strip for the DAC bank and the control logic, the die is widened to
+keep the 2:1 ratio, and the column takes the extra width.
+
+DAC output budget
+~~~~~~~~~~~~~~~~~
+
+``dac_data`` has an output delay of 2.7 ns counted from the ``clk`` pin,
+because the serializer sits beside that corner. The DAC bank's clock
+latency, its clock-to-output and the wire to the pins must therefore fit in
+7.5 - 2.7 - 0.22 = 4.58 ns. With the bank padded to the tree's arrival, an
+insertion near 3 ns leaves about 1.5 ns for clock-to-output, the output
+buffers, the short wire to the west edge and the derates. A tree that used
+the full 5.1 ns target would break this budget.
+
+Start budget
+~~~~~~~~~~~~
+
+``start`` arrives 4.1 ns after the clock (counted from the mean clock
+arrival), which leaves 7.5 - 4.1 - 0.22 = 3.18 ns for the wire and the setup
+of the E0 register. E0 therefore sits at the north end of the centre column,
+next to the pin, and only the input buffer lies between pin and register.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered inside the partition. The partition
+constraints give the top 4.5 ns of each 7.5 ns cycle on its side of a
+partition port. Inputs arrive 4.5 ns after the clock, and outputs are
+required 4.5 ns before the next edge. Inside the partition a port path is a
+register and at most a buffer, which needs far less than the remaining
+3.0 ns. On the top the longest such path is ``sample_out`` of ``u_part3`` to
+the DAC bank, about 3 mm of route across the outline (estimate), which a
+repeated route covers within 4.5 ns. The three spare latency cycles stay in
+reserve for it.
+
+Spill crossing
+~~~~~~~~~~~~~~
+
+At eight taps each partition sends 7 partial sums of 10 bits and receives 4
+returned sums of 11 bits, which is 114 bits per partition and 456 bits
+across the top in every cycle.
+
+IR shares
+~~~~~~~~~
+
+The limit is a drop of 2% per rail at 1.25 times the heavier workload. Drop
+is linear in current, so at the simulated power the limit is 2% / 1.25 =
+1.6%. The drops of the two levels add, so the 1.6% is split into 1.1% for the
+top grid (measured at the partition pins) and 0.5% inside a partition.
+
+Kernel span
+-----------
+
+``KERNEL_TAPS`` (``T``) may be 6, 7 or 8, and the residual width ``R`` is
+``64 / T`` rounded down. Eight taps are planned. The figures below follow
+from the port widths in ``doc/interface.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - T = 8
+     - T = 7
+     - T = 6
+   * - Residual width ``R``
+     - 8
+     - 9
+     - 10
+   * - Word bits used
+     - 64
+     - 63
+     - 60
+   * - ``spill_out`` bits per partition
+     - 70
+     - 66
+     - 60
+   * - ``spill_in`` bits per partition
+     - 44
+     - 48
+     - 52
+   * - Spill bits across the top
+     - 456
+     - 456
+     - 448
+   * - Partial-sum adders per partition
+     - 21 of 10 bits
+     - 18 of 11 bits
+     - 15 of 12 bits
+   * - Multiplier per lane
+     - 12 x 15
+     - 13 x 15
+     - 14 x 15
+   * - Partition cells
+     - Measured at first synthesis
+     - Synthesized only if needed
+     - Synthesized only if needed
+
+A shorter kernel saves adders but widens every residual and the multiplier,
+and it barely changes the traffic across the top. The choice is therefore
+made from the cell count. The first synthesis of ``eps_part`` runs at eight
+taps, and eight taps are kept if the partition comes to at most the 17,000
+cells that the plan allows it. Otherwise seven and then six taps are
+synthesized, and the largest span within 17,000 cells is kept. If none of
+them fits, eight taps stay and the outline grows as described above. The
+choice is fixed in ``rtl/eps_pkg.sv`` before the outline is frozen.
+
+Estimates and measurements
+--------------------------
+
+Nothing in this plan has been measured yet. The table lists the figures
+that runs still have to give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Figure
+     - Comes from
+   * - Partition cell area, height and kernel span
+     - First synthesis of ``eps_part``
+   * - Column width
+     - Global-route congestion report of the top
+   * - Insertion delay, skew, DAC and start slack
+     - Timing after the clock tree, flat over both levels
+   * - Power of both workloads and IR drop
+     - Simulation of the final netlist and the sign-off IR check
+   * - Spare-cell distance
+     - Spare-distance script over every standard cell of each level
