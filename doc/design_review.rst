@@ -246,9 +246,9 @@ to be added to a run says so.
        per handshake into the 40 ns ``ring_clk`` domain passes at most three
        of them in that time, and ``START_IGNORED`` loses the rest.
      - moderate
-     - The core keeps a count of ignored starts not yet passed on and sends
-       one event per handshake until it is empty (``doc/plan.rst``). The
-       interface must say that a clear can meet events still in the
-       crossing, which are counted after it.
+     - The core keeps a count of ignored starts not yet passed on, and each
+       handshake carries the whole count (``doc/plan.rst``). Starts still in
+       the crossing when ``START_IGNORED`` is cleared are counted after the
+       clear (``doc/interface.rst``).
      - ``test=random``, bursts of starts while running, read after the
        crossing drains. Case to be added.

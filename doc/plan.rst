@@ -260,11 +260,11 @@ BIST result returns with done synchronized and the result bits qualified by
 done. Each reset is also synchronized into the partner domains, so a reset
 of one side is never seen as a request or an event.
 
-The status handshake carries one event in about four ``ring_clk`` cycles
-(160 ns), but an ignored start can come in every core cycle. The core
-therefore keeps a count of ignored starts not yet passed on and sends one
-event per handshake until the count is empty, so the ring count lags but
-loses nothing.
+The status handshake completes in about four ``ring_clk`` cycles (160 ns),
+but an ignored start can come in every core cycle. The core therefore keeps
+a saturating count of ignored starts not yet passed on, and each handshake
+carries the whole count. The ring side adds it to ``START_IGNORED`` one per
+``ring_clk`` cycle, so the ring count lags but loses nothing.
 
 Operation
 ---------
