@@ -238,14 +238,14 @@ The kernel table has 256 words of 64 bits at address ``{shape[1:0],
 phase[5:0]}``. Tap ``j`` (0 to T - 1) of a word is the signed R-bit field
 ``word[R j + R - 1 : R j]`` and applies to sample ``s + j``, where ``s`` owns
 the edge. A rising edge adds its taps, read with the rise shape; a falling
-edge subtracts its taps, read with the fall shape. With ``U = 2^(R-1)`` (128
-at eight taps), sample ``n`` is::
+edge subtracts its taps, read with the fall shape. With ``U = 2^(R-1)`` (512
+at the six taps chosen, 128 at eight), sample ``n`` is::
 
     total  = U x naive(n) + sum of the taps that apply to n
     scaled = (total x amplitude) >>> (R - 1)        (arithmetic, rounds down)
     sample = min(max(level + scaled, 0), 16383)
 
-The table that the testbench loads is ``tests/cases/kernel_taps8.memh``,
+The table that the testbench loads is ``tests/cases/kernel_tapsT.memh``,
 written by ``model/kernel_table.py``.
 
 Start and stop

@@ -3,7 +3,7 @@
 package eps_pkg;
 
   // kernel sizing
-  localparam int KERNEL_TAPS = 8;
+  localparam int KERNEL_TAPS = 6;
   localparam int RESIDUAL_BITS = 64 / KERNEL_TAPS;
   localparam int STEP_UNIT = 1 << (RESIDUAL_BITS - 1);
 
