@@ -1,0 +1,7 @@
+# Global route layer adjustment
+
+# Leave room on the lower layers, where the cells' pins crowd the detailed router
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
