@@ -20,3 +20,5 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_NETLIST='$(2)' SYNTH_REPORTS='$(3)' SYNTH_SD
 # Place and route, through the stock flow
 PNR_EXE ?= $(shell command -v laypnr)
 PNR_FLOW_ARGS = OPENROAD_EXE=$(or $(PNR_EXE),$(error laypnr is not on the PATH)) NUM_CORES=$(THREADS)
+
+include $(TOOLS_DIR)equiv.mk

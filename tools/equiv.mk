@@ -1,0 +1,45 @@
+# Equivalence checks
+
+EQUIV_TOOL ?= eqcheck
+EQUIV_BUDGET ?= 300
+
+# Partition against its RTL
+EQUIV_PART := build/eps_part
+EQUIV_PART_DIR := $(EQUIV_PART)/equiv
+EQUIV_PART_INPUTS := $(EQUIV_PART_DIR)/inputs
+EQUIV_PART_RTL := $(shell python3 -c 'import json; print(*json.load(open("designs/eps_part.json"))["files"])')
+EQUIV_CELL_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+EQUIV_SRAM_LIBERTY = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+.PHONY: equiv-eps_part
+equiv-eps_part: $(EQUIV_PART_DIR)/equivalent
+
+# Get the placed netlist from the placement step, which writes it
+$(EQUIV_PART)/placed.v: $(EQUIV_PART)/results/ihp-sg13g2/eps_part/base/3_place.odb
+
+# Write the reference without the scan outputs, which the layout rewires
+$(EQUIV_PART_INPUTS)/ref.v: $(EQUIV_PART_RTL) designs/eps_part.json | build/.made
+	@mkdir -p $(@D)
+	$(SYNTH_TOOL) ref --top eps_part --lib $(EQUIV_CELL_LIBERTY) --lib $(EQUIV_SRAM_LIBERTY) \
+	  --remove-port scan_out --findings $(@D)/ref.findings --threads $(THREADS) -o $@ $(EQUIV_PART_RTL)
+
+# Take the same ports off a copy of the netlist
+$(EQUIV_PART_INPUTS)/net.v: $(EQUIV_PART)/placed.v $(TOOLS_DIR)equiv/remove_ports.tcl
+	@mkdir -p $(@D)
+	tclsh $(TOOLS_DIR)equiv/remove_ports.tcl $< $@ eps_part scan_out
+
+# Fill in the job with real paths, because the checker refuses a path through a symbolic link
+$(EQUIV_PART_DIR)/job.yaml: $(TOOLS_DIR)equiv/eps_part.yaml $(TOOLS_DIR)equiv.mk | build/.made
+	@mkdir -p $(@D)
+	sed -e "s|@CELL_LIBERTY@|$$(readlink -f $(EQUIV_CELL_LIBERTY))|;s|@SRAM_LIBERTY@|$$(readlink -f $(EQUIV_SRAM_LIBERTY))|" \
+	  -e "s|@THREADS@|$(THREADS)|;s|@BUDGET@|$(EQUIV_BUDGET)|" $< > $@
+
+# Run in the real folder, with the inputs one folder below. The stamp is
+# written on a pass alone, so that a failed check runs again and its report
+# stays for reading.
+$(EQUIV_PART_DIR)/equivalent: $(EQUIV_PART_DIR)/job.yaml $(EQUIV_PART_INPUTS)/ref.v $(EQUIV_PART_INPUTS)/net.v
+	@echo "equivalence: eps_part"
+	rm -f $@ $(@D)/report.json $(@D)/equiv.log
+	cd "$$(readlink -f $(@D))" && $(EQUIV_TOOL) --config job.yaml
+	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["exit_code"])' $(@D)/report.json
+	echo "eps_part placed netlist equivalent to its RTL" > $@
