@@ -1,0 +1,5 @@
+# Top-level drive and load
+
+# Model the chip's drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]

@@ -1,0 +1,11 @@
+# Top-level clock margins
+
+# Set uncertainty
+set_clock_uncertainty -setup 0.22 [get_clocks {clk ring_clk tck}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk ring_clk tck}]
+
+# Derate for on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05

@@ -1,0 +1,148 @@
+# Top-level sign-off
+include = "signoff/riomar_eps.limits.toml"
+design = "design.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/riomar_eps/synth.v"
+def = "$build/riomar_eps/final.def"
+gds = "$build/riomar_eps/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/riomar_eps_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/riomar_eps_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/riomar_eps_bist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "eps_part"
+lef = "$build/eps_part/views/eps_part.lef"
+gds = "$build/eps_part/views/eps_part.gds"
+lib = { slow = "$build/eps_part/views/eps_part_slow.lib", typical = "$build/eps_part/views/eps_part_typ.lib", fast = "$build/eps_part/views/eps_part_fast.lib" }
+
+# Drive and load at every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Start strobe and DAC bus keep their budgets in shift mode, against the mean
+# register clock
+[[timing.port]]
+name = "start"
+modes = ["shift"]
+input_ns = [0.0, 4.1]
+
+[[timing.port]]
+name = "dac_data*"
+modes = ["shift"]
+output_ns = [0.0, 2.7]
+
+# Scan chains at half the shift period, and a nominal 1 ns at core speed
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 1.0]
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n", "trst_n"]
+modes = ["func", "bist"]
+reason = "each reset pin is released through its own domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n", "trst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester drives the reset pins with the clocks stopped"
+
+# Ring to core requests
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_xfer.request_toggle", "u_cfg_xfer.ready_acknowledge", "u_cfg_xfer.ignored_acknowledge", "u_cfg_xfer.ring_saw_core_down", "u_ring_reset_sync.stages[1]"]
+reason = "the request toggle, the event acknowledges and the ring's reset state enter two-flop synchronizers in the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_*"]
+reason = "the request payload is held in the ring domain until its toggle has passed the core synchronizer"
+
+# Core to ring status and events
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_xfer.core_status", "u_cfg_xfer.core_up", "u_cfg_xfer.acknowledge_toggle", "u_cfg_xfer.ready_toggle", "u_cfg_xfer.ignored_toggle"]
+reason = "quasi-static status bits pass per-bit synchronizers, and the request acknowledge and the ready and ignored-start events are toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_xfer.result_refused", "u_cfg_xfer.ready_sent_seq", "u_cfg_xfer.ignored_batch"]
+reason = "the request result, the ready sequence number and the ignored-start count are held in the core domain until their toggle has passed the ring synchronizer"
+
+# TAP to core run request and reset state
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.run_toggle", "u_tap_reset_sync.stages[1]"]
+reason = "the run request is a toggle and the TAP reset state a level, both taken through two-flop synchronizers in u_mbist"
+
+# Core to TAP BIST result and reset state
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done", "u_core_reset_sync.stages[1]"]
+reason = "BIST done and the core reset state pass two-flop synchronizers in u_tap"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.pass", "u_mbist.fail"]
+reason = "the result bits are stable while done is high and are copied in the TAP domain only after done has passed its synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in scan flops and stitches eight chains, so scan_out is tied low in the RTL"
+
+# Supply taps
+# Five taps per rail, three on the north edge and two on the east edge, each on
+# a TopMetal2 strap of its rail (VDD at y = 75.6 k, VSS at 37.8 + 75.6 k).
+[power]
+sources.VDD = [
+  ["TopMetal2", 593.0, 1738.8],
+  ["TopMetal2", 1780.0, 1738.8],
+  ["TopMetal2", 2967.0, 1738.8],
+  ["TopMetal2", 3555.0, 604.8],
+  ["TopMetal2", 3555.0, 1209.6],
+]
+sources.VSS = [
+  ["TopMetal2", 593.0, 1701.0],
+  ["TopMetal2", 1780.0, 1701.0],
+  ["TopMetal2", 2967.0, 1701.0],
+  ["TopMetal2", 3555.0, 567.0],
+  ["TopMetal2", 3555.0, 1171.8],
+]
