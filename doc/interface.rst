@@ -510,8 +510,9 @@ inputs on the first two edges.
      - The engine stops at once and ``dac_data`` is 0 during reset. The core
        returns to the reset setting, prepares it (ready without a commit),
        clears kernel valid and the BIST result, and drops any request in
-       flight without performing it; the ring sees busy clear and a new
-       ready sequence number. Starts are ignored until ready.
+       flight without performing it; the ring sees core in reset, busy
+       clear and then a ready event with sequence number 0. Starts are
+       ignored until ready.
    * - ``ring_rst_n``
      - The node's registers return to their reset values and no byte is
        passed on. A request in flight is dropped; the core never sees a
