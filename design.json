@@ -23,18 +23,47 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0},
-    {"port": "tck", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "eps_tb",
-    "files": ["model/eps_model.sv", "tb/eps_tb.sv"],
+    "files": [
+      "model/eps_model.sv",
+      "tb/eps_tb_if.sv",
+      "tb/eps_tb_pkg.sv",
+      "tb/eps_tb.sv"
+    ],
     "inc": [],
     "data": [
       "tests/cases/kernel_taps6.memh",
@@ -45,6 +74,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=edges",
       "+test=tail_stop",
       "+test=commit",
@@ -53,13 +83,28 @@
       "+test=arming",
       "+test=reload",
       "+test=reset_start"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/eps_model.sv",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "eps_part"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "eps_part"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/riomar_eps/config.mk", "sdc": ["constraints/riomar_eps_flow.sdc"]},
-  "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/riomar_eps/config.mk",
+    "sdc": [
+      "constraints/riomar_eps_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

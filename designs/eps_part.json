@@ -12,9 +12,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5}
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "eps_tb",
     "instance": "dut.u_part0",
@@ -31,6 +39,8 @@
       "rtl/eps_dac_out.sv",
       "rtl/riomar_eps.sv",
       "model/eps_model.sv",
+      "tb/eps_tb_if.sv",
+      "tb/eps_tb_pkg.sv",
       "tb/eps_tb.sv"
     ],
     "inc": [],
@@ -43,6 +53,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=edges",
       "+test=tail_stop",
       "+test=commit",
@@ -51,13 +62,27 @@
       "+test=arming",
       "+test=reload",
       "+test=reset_start"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/eps_model.sv",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/eps_part/config.mk", "sdc": ["constraints/eps_part_flow.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/eps_part/config.mk",
+    "sdc": [
+      "constraints/eps_part_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

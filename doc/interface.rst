@@ -440,8 +440,10 @@ again at once. A request meets these outcomes:
   start phases and fills the pending set of all four partitions; until then
   ready is 0 and starts are ignored. The running pulse is never disturbed.
 * A kernel write is performed only when the engine is stopped and no BIST run
-  is active, else refused (``ERROR[1]``). The first accepted kernel write clears
-  kernel valid before its data reaches the partitions.
+  is active. Otherwise the core refuses it and sets ``ERROR[1]``; the node has
+  already sent the request by then, so the frame returns served. The first
+  accepted kernel write clears kernel valid before its data reaches the
+  partitions.
 * ``CONTROL.set kernel valid`` is performed after every earlier request, so
   software sets it after the last kernel write.
 
