@@ -1,0 +1,32 @@
+# Top power grid
+
+# Connect the cells and the partitions' supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the core grid: cell rails, TopMetal1 up over the top's own rows and
+# TopMetal2 across the whole die, with the pins on TopMetal2. TopMetal2 has a
+# density floor of 25%, and the partitions leave it empty, so the straps take
+# 24 of every 75.6 um (32%). Each rail reaches TopMetal1 through a via stack
+# as wide as the strap, which closes Metal2 to Metal5 there, so the TopMetal1
+# straps are kept narrow: they take 9% of the column's vertical tracks.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 50.4 -offset 12.6
+add_pdn_stripe -grid core -layer TopMetal2 -width 12.0 -pitch 75.6 -offset 18.9 -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Join the partitions' TopMetal1 supply pins from the TopMetal2 straps
+set partition_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] getType] eq "BLOCK" && [lsearch -exact $partition_masters $master] < 0} {
+    lappend partition_masters $master
+  }
+}
+define_pdn_grid -name partition -macro -cells $partition_masters -voltage_domains CORE -halo 0
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}

@@ -1,0 +1,183 @@
+# Top level riomar_eps
+
+TOP := build/riomar_eps
+TOP_RESULTS := $(TOP)/results/ihp-sg13g2/riomar_eps/base
+TOP_SDC ?= constraints/riomar_eps_flow.sdc
+
+# Scripts that each stage reads
+TOP_FLOORPLAN_FLOW := flow/riomar_eps/config.mk flow/riomar_eps/scan_swap.tcl flow/riomar_eps/clock_source.tcl \
+  flow/riomar_eps/partition_place.tcl flow/riomar_eps/pins.tcl flow/riomar_eps/rows.tcl \
+  flow/riomar_eps/regions.tcl flow/riomar_eps/pdn.tcl flow/common/make_tracks.tcl flow/common/fastroute.tcl
+TOP_PLACE_FLOW := flow/riomar_eps/scan_stitch.tcl
+TOP_CTS_FLOW := flow/riomar_eps/clock_trunk.tcl flow/riomar_eps/clock_balance.tcl flow/riomar_eps/clock_latency.tcl \
+  flow/common/cts_repair.tcl
+TOP_GRT_FLOW := flow/common/route_adjustment.tcl
+
+# The top's own sources: the design less the partition's, with the common package
+TOP_RTL ?= $(shell python3 -c 'import json; top = json.load(open("design.json"))["files"]; \
+  part = set(json.load(open("designs/eps_part.json"))["files"]) - {"rtl/eps_pkg.sv"}; \
+  print(*[name for name in top if name not in part])')
+
+# Partition views: those of the routed partition, or, to start the top before
+# the partition is routed (TOP_PART_VIEWS=$(TOP)/part_views), views written
+# here from its global-routed database, one session for each corner
+TOP_PART_VIEWS ?= $(or $(PART_VIEWS),build/eps_part/views)
+TOP_VIEW_CELLS_slow := sg13g2_stdcell_slow_1p08V_125C
+TOP_VIEW_CELLS_fast := sg13g2_stdcell_fast_1p32V_m40C
+TOP_VIEW_CELLS_typ := sg13g2_stdcell_typ_1p20V_25C
+TOP_VIEW_SRAM_slow := slow_1p08V_125C
+TOP_VIEW_SRAM_fast := fast_1p32V_m55C
+TOP_VIEW_SRAM_typ := typ_1p20V_25C
+TOP_VIEWS := $(TOP_PART_VIEWS)/eps_part.lef $(foreach corner,slow fast typ,$(TOP_PART_VIEWS)/eps_part_$(corner).lib)
+
+$(TOP)/part_views/eps_part_%.lib: $(PART_RESULTS)/5_1_grt.odb flow/riomar_eps/part_views.tcl \
+  constraints/eps_part_views.sdc $(SRAM_VIEWS)
+	@mkdir -p $(@D)
+	VIEW_LIBERTY="$(PLATFORM_DIR)/lib/$(TOP_VIEW_CELLS_$*).lib $(KIT)/$(SRAM)_$(TOP_VIEW_SRAM_$*).lib" \
+	  VIEW_ODB=$(PART_RESULTS)/5_1_grt.odb VIEW_SDC=constraints/eps_part_views.sdc VIEW_CORNER=$* \
+	  VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(@D)/eps_part.lef) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_EXE) -threads $(THREADS) -no_init -exit flow/riomar_eps/part_views.tcl 2>&1 | tee $(@D)/eps_part_$*.log
+
+$(TOP)/part_views/eps_part.lef: $(TOP)/part_views/eps_part_slow.lib
+
+TOP_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_PART_VIEWS)/eps_part_slow.lib
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/riomar_eps/config.mk WORK_HOME=$(CURDIR)/$(TOP) \
+  SDC_FILE=$(abspath $(TOP_SDC)) TOP_PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) $(PNR_FLOW_ARGS)
+TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_PART_VIEWS)/eps_part.lef
+
+.PHONY: views-riomar_eps synth-riomar_eps floorplan-riomar_eps place-riomar_eps cts-riomar_eps grt-riomar_eps \
+  early-riomar_eps clean-riomar_eps
+views-riomar_eps: $(TOP_VIEWS)
+synth-riomar_eps: $(TOP)/synth.v
+floorplan-riomar_eps: $(TOP_RESULTS)/2_floorplan.odb $(TOP)/floorplan.def $(TOP)/column_nets.rpt \
+  $(TOP)/floorplan_cells.rpt $(TOP)/floorplan.png $(TOP)/power_taps.rpt
+place-riomar_eps: floorplan-riomar_eps $(TOP_RESULTS)/3_place.odb $(TOP)/placed.def $(TOP)/placed.png $(TOP)/place_timing.rpt \
+  $(TOP)/place_cells.rpt $(TOP)/scan_chains.rpt $(TOP)/congestion.rpt
+cts-riomar_eps: $(TOP_RESULTS)/4_cts.odb $(TOP)/cts.def $(TOP)/cts.png $(TOP)/cts_timing.rpt $(TOP)/cts_clock.rpt $(TOP)/cts_cells.rpt
+grt-riomar_eps: $(TOP_RESULTS)/5_1_grt.odb $(TOP)/grt.def $(TOP)/grt_timing.rpt $(TOP)/grt_clock.rpt $(TOP)/grt_congestion.rpt \
+  $(TOP)/grt_cells.rpt
+
+# Synthesize the top with the partitions as blocks
+$(TOP)/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_PART_VIEWS)/eps_part_slow.lib tools/synth.tcl tools/tools.mk | build/.made
+	@mkdir -p $(TOP)
+	@echo "synthesis: riomar_eps"
+	$(call synthesize,riomar_eps,$(abspath $@),$(abspath $(TOP)/synth_reports),$(abspath $(TOP_SDC)),$(abspath $(TOP_RTL)),$(TOP_LIBERTY),$(PLATFORM_DIR)/lef/sg13g2_tech.lef) \
+	  2>&1 | tee $(TOP)/synth.log
+
+# Hand the netlist to the flow as its synthesis result
+$(TOP_RESULTS)/1_synth.odb: $(TOP)/synth.v $(TOP_VIEWS)
+	@mkdir -p $(TOP_RESULTS)
+	cp $(TOP)/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth
+
+$(TOP)/column_nets.rpt: $(TOP_RESULTS)/1_synth.odb flow/riomar_eps/column_nets.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/riomar_eps/column_nets.tcl RUN_LOG_NAME_STEM=1_column_nets \
+	  REPORT_FILE=$(abspath $@)
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_FLOW)
+	$(TOP_ORFS) do-floorplan
+	$(TOP_ORFS) 2_floorplan.odb.def
+
+$(TOP)/floorplan.def: $(TOP_RESULTS)/2_floorplan.odb
+	cp $(TOP_RESULTS)/2_floorplan.odb.def $@
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_FLOW)
+	$(TOP_ORFS) do-place
+	$(TOP_ORFS) 3_place.odb.def 3_place.odb.v
+
+$(TOP)/placed.def: $(TOP_RESULTS)/3_place.odb
+	cp $(TOP_RESULTS)/3_place.odb.def $@
+	cp $(TOP_RESULTS)/3_place.odb.v $(TOP)/placed.v
+
+# Build the clock trunk, the taps' subtrees and their padding, then repair
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_FLOW)
+	$(TOP_ORFS) do-cts
+	$(TOP_ORFS) 4_cts.odb.def
+
+$(TOP)/cts.def: $(TOP_RESULTS)/4_cts.odb
+	cp $(TOP_RESULTS)/4_cts.odb.def $@
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_GRT_FLOW)
+	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) 5_1_grt.odb.def
+
+$(TOP)/grt.def: $(TOP_RESULTS)/5_1_grt.odb
+	cp $(TOP_RESULTS)/5_1_grt.odb.def $@
+
+# Draw each stage from its DEF
+$(TOP)/%.png: $(TOP)/%.def flow/common/save_image.tcl
+	LEFS="$(TOP_LEFS)" DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -no_init -no_splash -exit flow/common/save_image.tcl
+
+# Reports after each stage
+$(TOP)/%_cells.rpt: flow/common/report_cells.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_cells.tcl RUN_LOG_NAME_STEM=$(TOP_STAGE)_cells \
+	  REPORT_STAGE=$(TOP_STAGE) REPORT_FILE=$(abspath $@)
+
+$(TOP)/floorplan_cells.rpt: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP)/floorplan_cells.rpt: TOP_STAGE = 2_floorplan
+$(TOP)/place_cells.rpt: $(TOP_RESULTS)/3_place.odb
+$(TOP)/place_cells.rpt: TOP_STAGE = 3_place
+$(TOP)/cts_cells.rpt: $(TOP_RESULTS)/4_cts.odb
+$(TOP)/cts_cells.rpt: TOP_STAGE = 4_cts
+$(TOP)/grt_cells.rpt: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP)/grt_cells.rpt: TOP_STAGE = 5_1_grt
+
+$(TOP)/%_timing.rpt: flow/common/report_timing.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=$(TOP_STAGE)_timing \
+	  TIMING_STAGE=$(TOP_STAGE) TIMING_REPORT=$(abspath $@)
+
+$(TOP)/place_timing.rpt: $(TOP_RESULTS)/3_place.odb
+$(TOP)/place_timing.rpt: TOP_STAGE = 3_place
+$(TOP)/cts_timing.rpt: $(TOP_RESULTS)/4_cts.odb
+$(TOP)/cts_timing.rpt: TOP_STAGE = 4_cts
+$(TOP)/grt_timing.rpt: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP)/grt_timing.rpt: TOP_STAGE = 5_1_grt
+
+# Report the core clock's arrival by register group, and its insertion and skew
+$(TOP)/%_clock.rpt: flow/riomar_eps/clock_report.tcl flow/riomar_eps/clock_latency.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/riomar_eps/clock_report.tcl RUN_LOG_NAME_STEM=$(TOP_STAGE)_clock \
+	  REPORT_STAGE=$(TOP_STAGE) REPORT_FILE=$(abspath $@)
+
+$(TOP)/cts_clock.rpt: $(TOP_RESULTS)/4_cts.odb
+$(TOP)/cts_clock.rpt: TOP_STAGE = 4_cts
+$(TOP)/grt_clock.rpt: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP)/grt_clock.rpt: TOP_STAGE = 5_1_grt
+
+$(TOP)/scan_chains.rpt: $(TOP_RESULTS)/3_place.odb flow/riomar_eps/scan_trace.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/riomar_eps/scan_trace.tcl RUN_LOG_NAME_STEM=3_place_scan \
+	  REPORT_STAGE=3_place REPORT_FILE=$(abspath $@)
+
+# Find the supply taps on the top grid for the IR analysis
+$(TOP)/power_taps.rpt: $(TOP_RESULTS)/2_floorplan.odb flow/riomar_eps/power_taps.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/riomar_eps/power_taps.tcl RUN_LOG_NAME_STEM=2_floorplan_taps \
+	  REPORT_STAGE=2_floorplan REPORT_FILE=$(abspath $@)
+
+# Route the placed top globally, and count what crosses the centre column
+$(TOP)/congestion.rpt: $(TOP_RESULTS)/3_place.odb flow/riomar_eps/congestion.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/riomar_eps/congestion.tcl RUN_LOG_NAME_STEM=3_place_congestion \
+	  REPORT_STAGE=3_place REPORT_FILE=$(abspath $@)
+
+$(TOP)/grt_congestion.rpt: $(TOP_RESULTS)/5_1_grt.odb flow/riomar_eps/congestion.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/riomar_eps/congestion.tcl RUN_LOG_NAME_STEM=5_1_grt_congestion \
+	  REPORT_STAGE=5_1_grt REPORT_FILE=$(abspath $@)
+
+# Check the placed top's constraints and taps. Views other than the routed
+# partition's are linked where the sign-off configuration looks for them.
+TOP_EARLY := $(TOP)/early
+early-riomar_eps: $(TOP)/placed.def $(TOP_VIEWS)
+ifeq ($(abspath $(TOP_PART_VIEWS)),$(abspath $(or $(PART_VIEWS),build/eps_part/views)))
+	signoff run signoff/riomar_eps.toml --early $(TOP)/placed.def
+else
+	@mkdir -p $(TOP_EARLY)/eps_part/views $(TOP_EARLY)/riomar_eps
+	ln -sf $(abspath $(TOP_VIEWS)) $(TOP_EARLY)/eps_part/views/
+	ln -sf $(abspath $(TOP)/synth.v $(TOP)/placed.def) $(TOP_EARLY)/riomar_eps/
+	signoff run signoff/riomar_eps.toml -D build=$(TOP_EARLY) --early $(TOP)/placed.def
+endif
+
+clean-riomar_eps:
+	rm -rf $(TOP)
+
+clean: clean-riomar_eps
