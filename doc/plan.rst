@@ -416,8 +416,8 @@ Sizes and budgets
 -----------------
 
 Every figure in this section is a derivation from the specification, the
-SRAM abstract and the port list, or an estimate where marked. Figures that
-depend on the cell area wait for the first synthesis.
+SRAM abstract and the port list, or a measurement that names its run
+(``runs/``).
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -436,36 +436,39 @@ with their halos plus a band that holds the cells at 52% utilization.
      - 784.48 um, 118.78 um
      - SRAM abstract
    * - Gap between the SRAMs of a row ``g``
-     - 20 um
-     - Two 10 um halos
-   * - Clearance to the partition edge ``c``
-     - 10 um
+     - 20.16 um
+     - Chosen, on the 0.48 um track grid
+   * - Clearance at each end ``c``, core margin ``e``
+     - 5.76 um, 4.8 um
      - Chosen
    * - Halo between an SRAM row and the band ``h``
-     - 10 um
-     - Chosen
-   * - Width ``Wp = 2 Ws + g + 2 c``
-     - 1608.96 um, about 1610 um
+     - 2.18 um
+     - Global-route trial of 2.18 and 13.52 um (``tools/logs``)
+   * - Width ``Wp = 2 Ws + g + 2 c + 2 e``
+     - 1610.4 um
      - Derived
-   * - Cell area ``A``
-     - Measured at first synthesis
-     - Not yet measured
-   * - Band height ``hb = A / (0.52 Wp)``
-     - From ``A``
-     - Derived
-   * - Height ``Hp = 2 (c + Hs + h) + hb = 277.56 um + hb``
-     - From ``A``
+   * - Cell area after the scan swap ``A``
+     - 244,311 um2
+     - ``runs/eps_part-synth-01.rst``
+   * - Band rows ``n = A / (0.52 x 1600.8 x 3.78)``, rounded up
+     - 78 rows, 294.84 um
+     - Derived, 51.8% of the band's row area
+   * - Height ``Hp``: two SRAM rows with halos (2 x 32 rows), the band and
+       one margin row at each end
+     - 144 rows, 544.32 um
      - Derived
 
-Before synthesis the height was estimated at 580 to 650 um. That estimate
-serves only the first outline below and is replaced by the measured figure.
+Before synthesis the height was estimated at 580 to 650 um. The measured
+cell area gives 544.32 um.
 
 Centre column
 ~~~~~~~~~~~~~
 
 The column is sized from the nets that cross it at the die centre, between
-the south pair's port edges and the crossbar. The count below is taken at
-eight taps from the port list. Broadcast buses are counted once.
+the south pair's port edges and the crossbar. The count below was first taken
+at eight taps from the port list, with broadcast buses counted once. The
+count from the synthesized top at six taps (``flow/riomar_eps/column_nets.tcl``,
+``runs/riomar_eps-place-01.rst``) is 449 nets.
 
 .. list-table::
    :header-rows: 1
@@ -504,7 +507,10 @@ branch and repeaters. TopMetal1 is kept for the top's power and not counted.
 The column's own cells need about another 100 um (the crossbar holds 176
 register bits of returned sums and 100 bits of held spill at eight taps,
 plus 16 adders, the start register and repeaters), so the column is about
-300 um wide. The global-route congestion report of the top confirms it.
+300 um wide. The flow uses 300.48 um. Global routing of the placed top
+found 365 to 369 nets across the column at the die centre and 2 to 3 gcell
+edges over capacity by one track, all with free tracks
+(``runs/riomar_eps-place-01.rst``).
 
 Die outline
 ~~~~~~~~~~~
@@ -516,11 +522,10 @@ The die is bound by its width. With a margin ``m`` of 20 um on every side:
 * height ``Hd = Wd / 2 = 1780 um``
 * south strip height ``Hd - 2 m - 40 - 2 Hp = 1700 um - 2 Hp``
 
-At the estimated partition height of 580 to 650 um the south strip is 400 to
-540 um tall (estimate). The outline is fixed at RTL freeze from the measured
-partition height and the column count. If the measured height leaves too
-short a strip for the DAC bank and the control logic, the die is widened to
-keep the 2:1 ratio, and the column takes the extra width.
+With the measured partition of 1610.4 x 544.32 um, the 300.48 um column, a
+37.8 um channel and margins of 20.16 um, the outline is 3561.6 x 1780.8 um
+(6.343 mm2), and the south strip is 616.14 um tall
+(``flow/riomar_eps/config.mk``). The outline is frozen with the RTL.
 
 DAC output budget
 ~~~~~~~~~~~~~~~~~
@@ -557,9 +562,9 @@ reserve for it.
 Spill crossing
 ~~~~~~~~~~~~~~
 
-At eight taps each partition sends 7 partial sums of 10 bits and receives 4
-returned sums of 11 bits, which is 114 bits per partition and 456 bits
-across the top in every cycle.
+At the six taps built, each partition sends 5 partial sums of 12 bits and
+receives 4 returned sums of 13 bits, which is 112 bits per partition and 448
+bits across the top in every cycle (456 at eight taps).
 
 IR shares
 ~~~~~~~~~
@@ -573,8 +578,8 @@ Kernel span
 -----------
 
 ``KERNEL_TAPS`` (``T``) may be 6, 7 or 8, and the residual width ``R`` is
-``64 / T`` rounded down. Eight taps are planned. The figures below follow
-from the port widths in ``doc/interface.rst``.
+``64 / T`` rounded down. Eight taps were planned, and six are built. The
+figures below follow from the port widths in ``doc/interface.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -612,25 +617,23 @@ from the port widths in ``doc/interface.rst``.
      - 12 x 15
      - 13 x 15
      - 14 x 15
-   * - Partition cells
-     - Measured at first synthesis
-     - Synthesized only if needed
-     - Synthesized only if needed
+   * - Partition cells after synthesis, registers kept
+     - 13,251
+     - 13,540
+     - 13,732
 
 A shorter kernel saves adders but widens every residual and the multiplier,
-and it barely changes the traffic across the top. The choice is therefore
-made from the cell count. The first synthesis of ``eps_part`` runs at eight
-taps, and eight taps are kept if the partition comes to at most the 17,000
-cells that the plan allows it. Otherwise seven and then six taps are
-synthesized, and the largest span within 17,000 cells is kept. If none of
-them fits, eight taps stay and the outline grows as described above. The
-choice is fixed in ``rtl/eps_pkg.sv`` before the outline is frozen.
+and it barely changes the traffic across the top. All three spans fit well
+within the planned 17,000-cell partition, and six taps come nearest it
+(``runs/eps_part-synth-01.rst``), so ``rtl/eps_pkg.sv`` sets six. After
+scan, placement, repair and spares the partition holds 17,416 standard
+cells.
 
 Estimates and measurements
 --------------------------
 
-Nothing in this plan has been measured yet. The table lists the figures
-that runs still have to give.
+The partition size, the kernel span and the column width are measured
+(above). The table lists the figures that runs still have to give.
 
 .. list-table::
    :header-rows: 1
@@ -638,10 +641,6 @@ that runs still have to give.
 
    * - Figure
      - Comes from
-   * - Partition cell area, height and kernel span
-     - First synthesis of ``eps_part``
-   * - Column width
-     - Global-route congestion report of the top
    * - Insertion delay, skew, DAC and start slack
      - Timing after the clock tree, flat over both levels
    * - Power of both workloads and IR drop
