@@ -37,3 +37,45 @@ $(KIT)/%.lib: $(PLATFORM_DIR)/lib/%.lib | build/.made
 
 include flow/eps_part/rules.mk
 include flow/riomar_eps/rules.mk
+
+# Continuous integration
+#
+# The function checks of the top (its bench drives all four partitions), the
+# partition flow through placement with its equivalence and floorplan checks,
+# and the early sign-off of both levels. The top is judged on its synthesized
+# netlist, read with partition views written from the partition's
+# global-routed database.
+CI := build/ci
+CI_FUNCTION ?= lock,design,bench
+CI_JOBS ?= $(THREADS)
+CI_TOP_VIEWS := $(TOP)/part_views
+CI_TOP_BUILD := $(CI)/top_build
+
+.PHONY: ci ci-function ci-floorplan ci-early-eps_part ci-early-riomar_eps
+ci: ci-function ci-floorplan equiv-eps_part ci-early-eps_part ci-early-riomar_eps
+	@echo "ci: every check passed"
+
+ci-function: | build/.made
+	@mkdir -p $(CI)
+	signoff run signoff/riomar_eps.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI)/function
+
+ci-floorplan: place-eps_part
+	CHECK_LEVEL=eps_part CHECK_LEFS="$(PART_LEFS)" CHECK_CONFIG=flow/eps_part/config.mk \
+	  CHECK_FLOORPLAN=$(PART_RESULTS)/2_floorplan.odb.def CHECK_PLACED=$(PART)/placed.def \
+	  CHECK_CHAINS=$(PART)/scan_chains.rpt \
+	  openroad -exit -no_init flow/common/check_floorplan.tcl 2>&1 | tee $(PART)/check_floorplan.log
+
+ci-early-eps_part: place-eps_part
+	@mkdir -p $(CI)
+	signoff run signoff/eps_part.toml --early $(PART)/placed.def -j $(CI_JOBS) --out $(CI)/early-eps_part
+
+ci-early-riomar_eps: | build/.made
+	@mkdir -p $(CI)
+	$(MAKE) --no-print-directory TOP_PART_VIEWS=$(CI_TOP_VIEWS) synth-riomar_eps views-riomar_eps
+	@mkdir -p $(CI_TOP_BUILD)/eps_part $(CI_TOP_BUILD)/riomar_eps
+	ln -sfn $(abspath $(CI_TOP_VIEWS)) $(CI_TOP_BUILD)/eps_part/views
+	ln -sf $(abspath $(TOP)/synth.v) $(CI_TOP_BUILD)/riomar_eps/synth.v
+	signoff run signoff/riomar_eps.toml -D build=$(CI_TOP_BUILD) --early $(TOP)/synth.v -j $(CI_JOBS) \
+	  --out $(CI)/early-riomar_eps
+
+include checks/checks.mk

@@ -7,12 +7,18 @@ load_design $::env(TIMING_STAGE).odb $::env(TIMING_STAGE).sdc
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Time the clock tree once it is built, and the global routes once they exist
+# Time the clock tree once it is built, the global routes once they exist and
+# the extracted wires once routing is done
 if {![string match 3_* $::env(TIMING_STAGE)]} {
   set_propagated_clock [all_clocks]
 }
-if {[string match 5_* $::env(TIMING_STAGE)]} {
+if {[string match 5_1_* $::env(TIMING_STAGE)]} {
   estimate_parasitics -global_routing
+} elseif {[regexp {^(5_[2-9]|5_route|6_)} $::env(TIMING_STAGE)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$::env(TIMING_STAGE)_timing.spef
+  read_spef $::env(RESULTS_DIR)/$::env(TIMING_STAGE)_timing.spef
 } else {
   estimate_parasitics -placement
 }

@@ -6,5 +6,6 @@ foreach lef $::env(LEFS) {
 read_def $::env(DEF)
 
 # Draw cells, macros and pins without the supply grid
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
 puts "image: $::env(IMAGE)"

@@ -16,6 +16,7 @@ export SDC_FILE ?= $(PROJECT_ROOT)/constraints/eps_part_flow.sdc
 SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_VIEWS = $(PROJECT_ROOT)/build/kit
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/$(SRAM)_typ_1p20V_25C.lib
@@ -82,6 +83,19 @@ export SETUP_SLACK_MARGIN = 0.0
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/route_adjustment.tcl
+
+# Spare cells
+#
+# Groups are created after placement on a grid of at most SPARE_PITCH over
+# each row region, with the outer nodes half a step inside its edges, so no
+# point lies farther than SPARE_PITCH / sqrt(2) = 141 um from a group.
+export SPARE_PITCH = 200
+export SPARE_LIMIT = 150
+
+# Detailed route, decap and fill cells
+export PRE_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/decap.tcl
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
 
 # Reports
 export SKIP_REPORT_METRICS = 1

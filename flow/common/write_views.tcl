@@ -1,0 +1,20 @@
+# Partition timing view and abstract
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
+read_spef $::env(RESULTS_DIR)/$::env(VIEW_STAGE).spef
+
+# Read the view constraints against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+set corner [lindex $::env(CORNERS) 0]
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $::env(VIEW_LIB)
+puts "views: $corner timing view in $::env(VIEW_LIB)"
+
+if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+  puts "views: abstract in $::env(VIEW_LEF)"
+}
