@@ -1,0 +1,385 @@
+# Checks beyond the sign-off command
+
+include $(TOOLS_DIR)sim.mk
+include $(TOOLS_DIR)timer.mk
+
+CHECKS ?= build/checks
+CHECK_TARGETS := scan-shift reset-x mbist-final flat-timing clock-tree decap utilization power
+
+# Remake every check on each request
+# No check lists a file of the flow as a prerequisite, so that a check never
+# starts a layout run. A missing input fails it.
+.PHONY: checks $(CHECK_TARGETS) check-always
+check-always:
+
+# Run every check, and report each miss before failing
+checks: | build/.made
+	@failed=0; \
+	for target in $(CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory -k $$target || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "checks: $$failed of $(words $(CHECK_TARGETS)) checks failed"; exit 1; fi; \
+	echo "checks: all $(words $(CHECK_TARGETS)) checks passed"
+
+# Fail at once on an input that is missing: $(call need,check,files)
+need = @for file in $(2); do [ -f $$file ] || { echo "$(1): FAIL $$file is missing"; exit 1; }; done
+
+# Judge a run by its exit status and its pass line, and keep the verdict:
+# $(call judge,check,log,pass prefix,verdict file,note)
+judge = status=$$?; \
+  if [ $$status -eq 0 ] && grep -q '^$(3)' $(2); then \
+    grep -m1 '^$(3)' $(2) | sed 's|^$(3)|$(1): PASS|; s|$$|$(5)|' > $(4); \
+  else echo "$(1): FAIL, see $(2)"; exit 1; fi
+
+# Models and netlists
+#
+# The SRAM model takes its functional branch (FUNCTIONAL), because the other
+# one reads delayed copies of its inputs that only its timing checks drive.
+CHECK_KIT ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
+CHECK_CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CHECK_SRAM_CORE ?= $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECK_MODELS = $(CHECK_CELL_MODELS) $(CHECK_SRAM_CORE) $(CHECK_KIT)/sg13g2_sram/verilog/$(SRAM).v
+CHECK_DEFINES := FUNCTIONAL
+
+CHECK_PART_NETLIST ?= $(PART)/final.v
+CHECK_TOP_NETLIST ?= $(TOP)/final.v
+CHECK_PART_DEF ?= $(PART)/final.def
+CHECK_TOP_DEF ?= $(TOP)/final.def
+
+# Runs of the whole block take the top's placed netlist until its final one exists
+CHECK_RUN_TOP_NETLIST ?= $(or $(wildcard $(TOP)/final.v),$(TOP)/placed.v)
+
+# Sign-off runs, whose layout netlists and extracted parasitics the flat sessions read
+CHECK_PART_SIGNOFF ?= build/signoff/eps_part
+CHECK_TOP_SIGNOFF ?= build/signoff/riomar_eps
+
+# Corners by their Liberty names
+CHECK_CORNER_slow := slow_1p08V_125C
+CHECK_CORNER_fast := fast_1p32V_m40C
+CHECK_CORNER_typ := typ_1p20V_25C
+CHECK_SRAM_CORNER_slow := slow_1p08V_125C
+CHECK_SRAM_CORNER_fast := fast_1p32V_m55C
+CHECK_SRAM_CORNER_typ := typ_1p20V_25C
+check_liberty = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CHECK_CORNER_$(1)).lib $(KIT)/$(SRAM)_$(CHECK_SRAM_CORNER_$(1)).lib
+check_spef = $(1)/parasitics/$(CHECK_CORNER_$(2)).spef
+
+# Scan shift
+#
+# Every chain is flushed at 40 ns with scan_en and test_mode high, and the
+# chain lengths must add up to the scan flops of the netlists.
+SCAN_MAX_LENGTH ?= 4096
+count_scan_flops = $$(grep -cE '^\s*sg13g2_sdf\w+\s' $(1))
+count_parts = $$(grep -cE '^\s*eps_part\s' $(1))
+
+.PHONY: scan-shift-eps_part scan-shift-riomar_eps
+scan-shift: scan-shift-eps_part scan-shift-riomar_eps
+
+SCAN_PART_SOURCES = $(CHECK_MODELS) rtl/eps_pkg.sv $(CHECK_PART_NETLIST) checks/scan_flush.sv checks/scan_part_tb.sv
+
+scan-shift-eps_part:
+	$(call need,scan-shift eps_part,$(SCAN_PART_SOURCES))
+	@mkdir -p $(CHECKS)/eps_part
+	@echo "scan-shift eps_part: flushing the chains of $(CHECK_PART_NETLIST)"
+	@$(call simulate,scan_part_tb,$(SCAN_PART_SOURCES),$(CHECK_DEFINES),+max_length=$(SCAN_MAX_LENGTH) \
+	  +scan_flops=$(call count_scan_flops,$(CHECK_PART_NETLIST))) 2>&1 | tee $(CHECKS)/eps_part/scan_shift.log; \
+	  $(call judge,scan-shift eps_part,$(CHECKS)/eps_part/scan_shift.log,scan: PASS,$(CHECKS)/eps_part/scan_shift.verdict)
+	@cat $(CHECKS)/eps_part/scan_shift.verdict
+
+SCAN_TOP_SOURCES = $(CHECK_MODELS) rtl/eps_pkg.sv $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) checks/scan_flush.sv \
+  checks/scan_top_tb.sv
+
+scan-shift-riomar_eps:
+	$(call need,scan-shift riomar_eps,$(SCAN_TOP_SOURCES))
+	@mkdir -p $(CHECKS)/riomar_eps
+	@echo "scan-shift riomar_eps: flushing the chains of $(CHECK_TOP_NETLIST) with $(CHECK_PART_NETLIST)"
+	@$(call simulate,scan_top_tb,$(SCAN_TOP_SOURCES),$(CHECK_DEFINES),+max_length=$(SCAN_MAX_LENGTH) \
+	  +scan_flops=$$(( $(call count_scan_flops,$(CHECK_TOP_NETLIST)) + $(call count_parts,$(CHECK_TOP_NETLIST)) \
+	  * $(call count_scan_flops,$(CHECK_PART_NETLIST)) ))) 2>&1 | tee $(CHECKS)/riomar_eps/scan_shift.log; \
+	  $(call judge,scan-shift riomar_eps,$(CHECKS)/riomar_eps/scan_shift.log,scan: PASS,$(CHECKS)/riomar_eps/scan_shift.verdict)
+	@cat $(CHECKS)/riomar_eps/scan_shift.verdict
+
+# Outputs after reset, from an unknown state
+.PHONY: reset-x-eps_part reset-x-riomar_eps
+reset-x: reset-x-eps_part reset-x-riomar_eps
+
+RESET_PART_SOURCES = $(CHECK_MODELS) rtl/eps_pkg.sv $(CHECK_PART_NETLIST) checks/reset_part_tb.sv
+
+reset-x-eps_part:
+	$(call need,reset-x eps_part,$(RESET_PART_SOURCES))
+	@mkdir -p $(CHECKS)/eps_part
+	@echo "reset-x eps_part: resetting $(CHECK_PART_NETLIST)"
+	@$(call simulate,reset_part_tb,$(RESET_PART_SOURCES),$(CHECK_DEFINES)) 2>&1 | tee $(CHECKS)/eps_part/reset_x.log; \
+	  $(call judge,reset-x eps_part,$(CHECKS)/eps_part/reset_x.log,reset: PASS,$(CHECKS)/eps_part/reset_x.verdict)
+	@cat $(CHECKS)/eps_part/reset_x.verdict
+
+RESET_TOP_SOURCES = $(CHECK_MODELS) rtl/eps_pkg.sv $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) checks/reset_top_tb.sv
+
+reset-x-riomar_eps:
+	$(call need,reset-x riomar_eps,$(RESET_TOP_SOURCES))
+	@mkdir -p $(CHECKS)/riomar_eps
+	@echo "reset-x riomar_eps: resetting $(CHECK_TOP_NETLIST) with $(CHECK_PART_NETLIST)"
+	@$(call simulate,reset_top_tb,$(RESET_TOP_SOURCES),$(CHECK_DEFINES)) 2>&1 | tee $(CHECKS)/riomar_eps/reset_x.log; \
+	  $(call judge,reset-x riomar_eps,$(CHECKS)/riomar_eps/reset_x.log,reset: PASS,$(CHECKS)/riomar_eps/reset_x.verdict)
+	@cat $(CHECKS)/riomar_eps/reset_x.verdict
+
+# Memory BIST from the TAP
+BENCH_SOURCES := model/eps_model.sv tb/eps_tb_if.sv tb/eps_tb_pkg.sv
+BLOCK_SOURCES = $(CHECK_MODELS) rtl/eps_pkg.sv $(CHECK_PART_NETLIST) $(CHECK_RUN_TOP_NETLIST) $(BENCH_SOURCES)
+
+mbist-final:
+	$(call need,mbist-final,$(BLOCK_SOURCES) checks/mbist_tb.sv)
+	@mkdir -p $(CHECKS)/riomar_eps
+	@echo "mbist-final: memory BIST of $(CHECK_RUN_TOP_NETLIST) with $(CHECK_PART_NETLIST)"
+	@$(call simulate,mbist_tb,$(BLOCK_SOURCES) checks/mbist_tb.sv,$(CHECK_DEFINES)) 2>&1 | tee $(CHECKS)/riomar_eps/mbist.log; \
+	  $(call judge,mbist-final,$(CHECKS)/riomar_eps/mbist.log,mbist: PASS,$(CHECKS)/riomar_eps/mbist.verdict, on $(CHECK_RUN_TOP_NETLIST))
+	@cat $(CHECKS)/riomar_eps/mbist.verdict
+
+# Flat timing across the levels
+#
+# The top and every partition instance are read from their sign-off layout
+# netlists, each with the parasitics that sign-off extracted, one session for
+# each mode and corner.
+FLAT := $(CHECKS)/flat
+FLAT_LEVEL ?= riomar_eps
+FLAT_BLOCKS ?= u_part0 u_part1 u_part2 u_part3
+FLAT_SIGNOFF ?= $(CHECK_TOP_SIGNOFF)
+FLAT_BLOCK_SIGNOFF ?= $(CHECK_PART_SIGNOFF)
+FLAT_MODES := func shift bist
+FLAT_CORNERS := slow fast
+FLAT_NETLISTS = $(FLAT_SIGNOFF)/layout/final.v $(if $(FLAT_BLOCKS),$(FLAT_BLOCK_SIGNOFF)/layout/final.v)
+flat_sdc = $(or $(FLAT_SDC_$(1)),constraints/$(FLAT_LEVEL)_$(1).sdc)
+flat_mode = $(word 1,$(subst _, ,$*))
+flat_corner = $(word 2,$(subst _, ,$*))
+FLAT_INPUTS = $(FLAT_NETLISTS) $(foreach corner,$(FLAT_CORNERS),$(call check_liberty,$(corner)) \
+  $(call check_spef,$(FLAT_SIGNOFF),$(corner)) $(if $(FLAT_BLOCKS),$(call check_spef,$(FLAT_BLOCK_SIGNOFF),$(corner)))) \
+  $(foreach mode,$(FLAT_MODES),$(call flat_sdc,$(mode)))
+
+.PHONY: flat-inputs
+flat-inputs:
+	$(call need,flat $(FLAT_LEVEL),$(FLAT_INPUTS))
+
+# Run a flat session for the stem MODE_CORNER: $(call flat_session,script)
+flat_session = FLAT_LIBERTY="$(call check_liberty,$(flat_corner))" FLAT_NETLISTS="$(FLAT_NETLISTS)" \
+  FLAT_TOP=$(FLAT_LEVEL) FLAT_TOP_SPEF=$(call check_spef,$(FLAT_SIGNOFF),$(flat_corner)) FLAT_BLOCKS="$(FLAT_BLOCKS)" \
+  FLAT_BLOCK_SPEF=$(call check_spef,$(FLAT_BLOCK_SIGNOFF),$(flat_corner)) FLAT_SDC=$(call flat_sdc,$(flat_mode)) \
+  FLAT_MODE=$(flat_mode) FLAT_CORNER=$(flat_corner) FLAT_REPORT=$(@:.sum=.rpt) FLAT_SUMMARY=$@ \
+  $(call timer_session,$(1)) 2>&1 | tee $(@:.sum=.log)
+
+FLAT_TIMING := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/timing_$(mode)_$(corner).sum))
+
+flat-timing: $(FLAT_TIMING)
+	@python3 checks/summarize.py --name flat-timing timing $(FLAT_TIMING) 2>&1 | tee $(FLAT)/timing.verdict
+
+$(FLAT)/timing_%.sum: flat-inputs
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "flat-timing: $(FLAT_LEVEL) $(flat_mode) mode at the $(flat_corner) corner"
+	@$(call flat_session,checks/flat_timing.tcl)
+
+# Core clock insertion and skew, flat over both levels, against the plan's targets
+CLOCK_INSERTION_NS ?= 5.1
+CLOCK_SKEW_NS ?= 0.7
+FLAT_CLOCK := $(foreach corner,$(FLAT_CORNERS),$(FLAT)/clock_func_$(corner).sum)
+
+clock-tree: $(FLAT_CLOCK)
+	@python3 checks/summarize.py --name clock-tree clock --insertion $(CLOCK_INSERTION_NS) --skew $(CLOCK_SKEW_NS) \
+	  $(FLAT_CLOCK) 2>&1 | tee $(FLAT)/clock.verdict
+
+$(FLAT)/clock_%.sum: flat-inputs
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "clock-tree: $(FLAT_LEVEL) at the $(flat_corner) corner"
+	@$(call flat_session,checks/clock_tree.tcl)
+
+# Decap and filler in every free row site of the final layouts
+.PHONY: decap-eps_part decap-riomar_eps
+decap: decap-eps_part decap-riomar_eps
+
+decap-eps_part: DECAP_DEF = $(CHECK_PART_DEF)
+decap-eps_part: DECAP_LEFS = $(PART_LEFS)
+decap-riomar_eps: DECAP_DEF = $(CHECK_TOP_DEF)
+decap-riomar_eps: DECAP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PART_VIEWS)/eps_part.lef
+
+decap-eps_part decap-riomar_eps: decap-%:
+	$(call need,decap $*,$(DECAP_DEF) $(DECAP_LEFS))
+	@mkdir -p $(CHECKS)/$*
+	@echo "decap $*: walking the rows of $(DECAP_DEF)"
+	@DECAP_LEVEL=$* DECAP_LEFS="$(DECAP_LEFS)" DECAP_DEF=$(DECAP_DEF) DECAP_REPORT=$(CHECKS)/$*/decap.rpt \
+	  $(call timer_session,checks/decap.tcl) 2>&1 | tee $(CHECKS)/$*/decap.log; \
+	  $(call judge,decap $*,$(CHECKS)/$*/decap.log,decap: PASS,$(CHECKS)/$*/decap.verdict)
+	@cat $(CHECKS)/$*/decap.verdict
+
+# Partition utilization at the floorplan, by the floorplan check on the final layout
+UTILIZATION_FLOORPLAN ?= $(PART_RESULTS)/2_floorplan.odb.def
+UTILIZATION_INPUTS = $(UTILIZATION_FLOORPLAN) $(CHECK_PART_DEF) $(PART)/scan_chains.rpt flow/eps_part/config.mk \
+  flow/common/check_floorplan.tcl
+
+utilization:
+	$(call need,utilization eps_part,$(UTILIZATION_INPUTS))
+	@mkdir -p $(CHECKS)/eps_part
+	@echo "utilization eps_part: floorplan $(UTILIZATION_FLOORPLAN), layout $(CHECK_PART_DEF)"
+	@CHECK_LEVEL=eps_part CHECK_LEFS="$(PART_LEFS)" CHECK_CONFIG=flow/eps_part/config.mk \
+	  CHECK_FLOORPLAN=$(UTILIZATION_FLOORPLAN) CHECK_PLACED=$(CHECK_PART_DEF) CHECK_CHAINS=$(PART)/scan_chains.rpt \
+	  openroad -exit -no_init flow/common/check_floorplan.tcl 2>&1 | tee $(CHECKS)/eps_part/utilization.log; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^check: all floorplan and scan targets met' $(CHECKS)/eps_part/utilization.log; then \
+	    grep -m1 '^check: ok   utilization' $(CHECKS)/eps_part/utilization.log \
+	      | sed 's|^check: ok   |utilization eps_part: PASS |' > $(CHECKS)/eps_part/utilization.verdict; \
+	  else echo "utilization eps_part: FAIL, see $(CHECKS)/eps_part/utilization.log"; exit 1; fi
+	@cat $(CHECKS)/eps_part/utilization.verdict
+
+# Power of the full-rate and scan-shift workloads
+#
+# The workload run of the testbench gives the full-rate window on the
+# netlist. A second run dumps that window, and the scan-shift run dumps the
+# last cycles of random data through every chain.
+POWER := $(CHECKS)/power
+POWER_SCAN_CYCLES ?= 2000
+POWER_SCAN_WINDOW ?= 200
+POWER_ANNOTATED_PCT ?= 95
+POWER_SOURCES = $(BLOCK_SOURCES) tb/eps_tb.sv
+POWER_SCAN_SOURCES = $(CHECK_MODELS) rtl/eps_pkg.sv $(CHECK_PART_NETLIST) $(CHECK_RUN_TOP_NETLIST) checks/scan_flush.sv \
+  checks/scan_top_tb.sv
+
+$(POWER)/full_rate.window: check-always
+	$(call need,power,$(POWER_SOURCES))
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "power: workload run on $(CHECK_RUN_TOP_NETLIST) with $(CHECK_PART_NETLIST)"
+	@$(call simulate,eps_tb,$(POWER_SOURCES),$(CHECK_DEFINES),+test=workload) 2>&1 | tee $(@D)/full_rate_run.log; \
+	  $(call judge,power,$(@D)/full_rate_run.log,BENCH PASS,$(@D)/full_rate_run.verdict)
+	@sed -n 's/^FIGURE steady_start_ns //p; s/^FIGURE steady_end_ns //p' $(@D)/full_rate_run.log | paste -sd ' ' > $@
+	@test "$$(wc -w < $@)" -eq 2 || { echo "power: FAIL the workload run gave no steady window"; exit 1; }
+
+$(POWER)/full_rate.vcd: $(POWER)/full_rate.window
+	@echo "power: dumping the full-rate window, $$(cat $<) ns"
+	@$(call simulate,eps_tb power_window,$(POWER_SOURCES) checks/power_window.sv,$(CHECK_DEFINES),+test=workload \
+	  +vcd=$@ +from_ns=$$(cut -d' ' -f1 $<) +to_ns=$$(cut -d' ' -f2 $<)) 2>&1 | tee $(@D)/full_rate_dump.log; \
+	  $(call judge,power,$(@D)/full_rate_dump.log,power: PASS,$(@D)/full_rate_dump.verdict)
+
+$(POWER)/scan_shift.vcd: check-always
+	$(call need,power,$(POWER_SCAN_SOURCES))
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "power: random scan shift on $(CHECK_RUN_TOP_NETLIST) with $(CHECK_PART_NETLIST)"
+	@$(call simulate,scan_top_tb,$(POWER_SCAN_SOURCES),$(CHECK_DEFINES),+random_cycles=$(POWER_SCAN_CYCLES) \
+	  +window_cycles=$(POWER_SCAN_WINDOW) +vcd=$@) 2>&1 | tee $(@D)/scan_shift_dump.log; \
+	  $(call judge,power,$(@D)/scan_shift_dump.log,scan: random shift done,$(@D)/scan_shift_dump.verdict)
+
+# Compute each level's power of each workload from the same simulations
+POWER_NETLISTS_eps_part = $(CHECK_PART_SIGNOFF)/layout/final.v
+POWER_SIGNOFF_eps_part = $(CHECK_PART_SIGNOFF)
+POWER_BLOCKS_eps_part :=
+POWER_SCOPE_eps_part := /u_part0
+POWER_NETLISTS_riomar_eps = $(CHECK_TOP_SIGNOFF)/layout/final.v $(CHECK_PART_SIGNOFF)/layout/final.v
+POWER_SIGNOFF_riomar_eps = $(CHECK_TOP_SIGNOFF)
+POWER_BLOCKS_riomar_eps := u_part0 u_part1 u_part2 u_part3
+POWER_SCOPE_riomar_eps :=
+POWER_INPUTS = $(POWER_NETLISTS_$*) $(call check_spef,$(POWER_SIGNOFF_$*),typ) \
+  $(if $(POWER_BLOCKS_$*),$(call check_spef,$(CHECK_PART_SIGNOFF),typ)) $(call check_liberty,typ)
+
+# Run one power session: $(call power_session,workload,vcd,scope,mode)
+power_session = FLAT_LIBERTY="$(call check_liberty,typ)" FLAT_NETLISTS="$(POWER_NETLISTS_$*)" FLAT_TOP=$* \
+  FLAT_TOP_SPEF=$(call check_spef,$(POWER_SIGNOFF_$*),typ) FLAT_BLOCKS="$(POWER_BLOCKS_$*)" \
+  FLAT_BLOCK_SPEF=$(call check_spef,$(CHECK_PART_SIGNOFF),typ) FLAT_SDC=constraints/$*_$(4).sdc \
+  POWER_WORKLOAD=$(1) POWER_VCD=$(2) POWER_SCOPE=$(3)$(POWER_SCOPE_$*) POWER_REPORT=$(@:.sum=.rpt) POWER_SUMMARY=$@ \
+  $(call timer_session,checks/power.tcl) 2>&1 | tee $(@:.sum=.log)
+
+$(POWER)/%_full_rate.sum: $(POWER)/full_rate.vcd
+	$(call need,power $*,$(POWER_INPUTS))
+	@rm -f $@
+	@echo "power $*: full rate at the typical corner"
+	@$(call power_session,full_rate,$<,eps_tb/dut,func)
+
+$(POWER)/%_scan_shift.sum: $(POWER)/scan_shift.vcd
+	$(call need,power $*,$(POWER_INPUTS))
+	@rm -f $@
+	@echo "power $*: scan shift at the typical corner"
+	@$(call power_session,scan_shift,$<,scan_top_tb/dut,shift)
+
+.PHONY: power-eps_part power-riomar_eps
+power: power-eps_part power-riomar_eps
+
+power-eps_part: $(POWER)/eps_part_full_rate.sum $(POWER)/eps_part_scan_shift.sum
+	@python3 checks/summarize.py --name "power eps_part" power --annotated $(POWER_ANNOTATED_PCT) \
+	  $(POWER)/eps_part_full_rate.sum $(POWER)/eps_part_scan_shift.sum 2>&1 | tee $(POWER)/eps_part.verdict
+
+# The whole block's activity must come from its final netlist, whose names the sign-off netlist shares
+power-riomar_eps: $(POWER)/riomar_eps_full_rate.sum $(POWER)/riomar_eps_scan_shift.sum
+	$(call need,power riomar_eps,$(CHECK_TOP_NETLIST))
+	@python3 checks/summarize.py --name "power riomar_eps" power --annotated $(POWER_ANNOTATED_PCT) \
+	  $(POWER)/riomar_eps_full_rate.sum $(POWER)/riomar_eps_scan_shift.sum 2>&1 | tee $(POWER)/riomar_eps.verdict
+
+# Faults that the checks must catch
+#
+# Each fault is planted in a copy under the build folder, and its check runs
+# on that copy with the same rule. A fault target passes only when the check
+# fails with the expected words.
+FAULTS := $(CHECKS)/faults
+FAULT_TARGETS := fault-scan-shift fault-reset-x fault-mbist-final fault-flat-timing fault-clock-tree fault-decap \
+  fault-utilization fault-power
+PLANT = python3 checks/plant_fault.py
+
+.PHONY: checks-faults $(FAULT_TARGETS)
+
+checks-faults: | build/.made
+	@failed=0; \
+	for target in $(FAULT_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "checks-faults: $$failed of $(words $(FAULT_TARGETS)) faults not caught"; exit 1; fi; \
+	echo "checks-faults: all $(words $(FAULT_TARGETS)) faults caught"
+
+# Run a check on a fault: $(call expect_failure,fault,make arguments,expected words)
+expect_failure = $(MAKE) --no-print-directory $(2) CHECKS=$(FAULTS)/$(1) > $(FAULTS)/$(1).log 2>&1; \
+  status=$$?; \
+  if [ $$status -ne 0 ] && grep -q '$(3)' $(FAULTS)/$(1).log; then \
+    echo "$(1): PASS caught, $$(grep -m1 '$(3)' $(FAULTS)/$(1).log)"; \
+  else echo "$(1): FAIL not caught, see $(FAULTS)/$(1).log"; exit 1; fi
+
+fault-scan-shift:
+	@mkdir -p $(FAULTS)
+	@$(PLANT) cut-chain $(CHECK_PART_NETLIST) $(FAULTS)/cut_chain.v
+	@$(call expect_failure,$@,scan-shift-eps_part CHECK_PART_NETLIST=$(FAULTS)/cut_chain.v,scan: FAIL chain)
+
+fault-reset-x:
+	@mkdir -p $(FAULTS)
+	@$(PLANT) untie-reset --port 'bist_fail[0]' $(CHECK_PART_NETLIST) $(FAULTS)/untied_reset.v
+	@$(call expect_failure,$@,reset-x-eps_part CHECK_PART_NETLIST=$(FAULTS)/untied_reset.v,reset: FAIL bist_fail)
+
+# Stick one read data bit of the SRAM of lane 6
+FAULT_SRAM := mbist_tb.dut.u_part1.g_ram[2].u_ram.u_sram.i_SRAM_1P_behavioral_bm_bist
+
+fault-mbist-final:
+	@mkdir -p $(FAULTS)
+	@$(PLANT) stuck-bit --instance '$(FAULT_SRAM)' $(CHECK_SRAM_CORE) $(FAULTS)/stuck_sram.v
+	@$(call expect_failure,$@,mbist-final CHECK_SRAM_CORE=$(FAULTS)/stuck_sram.v,mbist: FAIL SRAM of lane 6)
+
+fault-flat-timing:
+	@mkdir -p $(FAULTS)
+	@$(PLANT) period --period 5.0 $(call flat_sdc,func) $(FAULTS)/short_period.sdc
+	@$(call expect_failure,$@,flat-timing FLAT_SDC_func=$(FAULTS)/short_period.sdc,flat-timing: FAIL worst setup)
+
+# Clock one register from the clock port, with the sign-off parasitics of the rest
+fault-clock-tree:
+	@mkdir -p $(FAULTS)/early_clock/layout
+	@ln -sfn $(abspath $(FLAT_SIGNOFF))/parasitics $(FAULTS)/early_clock/parasitics
+	@$(PLANT) early-clock --root clk $(FLAT_SIGNOFF)/layout/final.v $(FAULTS)/early_clock/layout/final.v
+	@$(call expect_failure,$@,clock-tree FLAT_SIGNOFF=$(FAULTS)/early_clock,clock-tree: FAIL)
+
+fault-decap:
+	@mkdir -p $(FAULTS)
+	@$(PLANT) remove-component --master sg13g2_decap_8 $(CHECK_PART_DEF) $(FAULTS)/missing_decap.def
+	@$(call expect_failure,$@,decap-eps_part CHECK_PART_DEF=$(FAULTS)/missing_decap.def,decap: FAIL)
+
+fault-utilization:
+	@mkdir -p $(FAULTS)
+	@$(PLANT) remove-rows --count 10 $(UTILIZATION_FLOORPLAN) $(FAULTS)/fewer_rows.def
+	@$(call expect_failure,$@,utilization UTILIZATION_FLOORPLAN=$(FAULTS)/fewer_rows.def,check: FAIL utilization)
+
+# Read the partition's activity from the top's scope
+fault-power:
+	@mkdir -p $(FAULTS)
+	@echo "fault: power of eps_part read at the top's scope"
+	@$(call expect_failure,$@,power-eps_part POWER_SCOPE_eps_part=,power eps_part: FAIL)

@@ -1,0 +1,141 @@
+// Memory BIST testbench of the final netlist
+
+`timescale 1ns / 1ps
+
+module mbist_tb;
+
+  import eps_pkg::*;
+  import eps_tb_pkg::*;
+
+  eps_tb_if bus ();
+
+  // Copy the drives to the inputs, as the top-level testbench does
+  logic rst_n;
+  logic start;
+  logic ring_rst_n;
+  logic [7:0] ring_in_data;
+  logic ring_in_valid;
+  logic trst_n;
+  logic tms;
+  logic tdi;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+
+  initial forever begin
+    rst_n <= bus.rst_n;
+    start <= bus.start;
+    ring_rst_n <= bus.ring_rst_n;
+    ring_in_data <= bus.ring_in_data;
+    ring_in_valid <= bus.ring_in_valid;
+    trst_n <= bus.trst_n;
+    tms <= bus.tms;
+    tdi <= bus.tdi;
+    scan_en <= bus.scan_en;
+    test_mode <= bus.test_mode;
+    scan_in <= bus.scan_in;
+    @(bus.rst_n or bus.start or bus.ring_rst_n or bus.ring_in_data or bus.ring_in_valid or bus.trst_n or bus.tms or
+      bus.tdi or bus.scan_en or bus.test_mode or bus.scan_in);
+  end
+
+  riomar_eps dut (
+    .clk(bus.clk),
+    .rst_n(rst_n),
+    .start(start),
+    .dac_data(bus.dac_data),
+    .ring_clk(bus.ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_data(ring_in_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_out_data(bus.ring_out_data),
+    .ring_out_valid(bus.ring_out_valid),
+    .tck(bus.tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(bus.tdo),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(bus.scan_out)
+  );
+
+  // Run the clocks at their nominal periods with unrelated phases
+  initial begin
+    #0.37;
+    forever begin
+      bus.clk = 1'b1;
+      #3.75;
+      bus.clk = 1'b0;
+      #3.75;
+    end
+  end
+
+  initial begin
+    #1.93;
+    forever begin
+      bus.ring_clk = 1'b1;
+      #20.0;
+      bus.ring_clk = 1'b0;
+      #20.0;
+    end
+  end
+
+  initial begin
+    #3.11;
+    forever begin
+      bus.tck = 1'b1;
+      #25.0;
+      bus.tck = 1'b0;
+      #25.0;
+    end
+  end
+
+  // Give up well after the 10,240 cycles of the March test
+  initial begin
+    #2_000_000.0;
+    $fatal(1, "mbist: no result after 2 ms");
+  end
+
+  initial begin
+    eps_bench bench;
+    logic [63:0] out;
+    logic [17:0] status;
+    int polls;
+
+    bench = new(bus);
+    fork
+      bench.count_cycles();
+      bench.count_ring_cycles();
+      bench.monitor_ring();
+    join_none
+
+    // Reset every domain and wait for the core to be ready
+    bench.reset_all();
+    $display("mbist: reset done at %0.0f ns", $realtime);
+
+    // Request the run through the TAP
+    bench.tap_reset_state();
+    bench.tap_instruction(IR_MBIST_RUN);
+    bench.tap_dr(1, 64'h1, out);
+    $display("mbist: MBIST_RUN shifted at %0.0f ns", $realtime);
+
+    // Poll the status until done
+    status = '0;
+    polls = 0;
+    while (status[0] !== 1'b1) begin
+      bench.run_for(1000);
+      bench.read_bist_status(status);
+      polls++;
+      if ($isunknown(status)) $fatal(1, "mbist: MBIST_STATUS reads %b", status);
+      if (polls % 4 == 0) $display("mbist: poll %0d at %0.0f ns, not done", polls, $realtime);
+    end
+    $display("mbist: done after %0d polls at %0.0f ns, pass %b, fail %04h", polls, $realtime, status[1], status[17:2]);
+    for (int sram = 0; sram < LANES; sram++)
+      if (status[2 + sram]) $display("mbist: FAIL SRAM of lane %0d (u_part%0d, local lane %0d)", sram, sram / 4, sram % 4);
+    if (status !== {16'h0000, 2'b11}) $fatal(1, "mbist: MBIST_STATUS %05h, expected pass with no fail", status);
+    $display("mbist: PASS all %0d SRAMs", LANES);
+    $finish;
+  end
+
+endmodule
