@@ -280,9 +280,10 @@ Frames
 
 A frame is six bytes on consecutive ``ring_clk`` cycles with ``ring_in_valid``
 high: a header, a register address and four data bytes, least significant
-first. The node passes every byte to ``ring_out_data`` six ``ring_clk`` cycles
-(one frame) later, so that it can rewrite the header once the whole frame is
-in. A frame whose valid drops before its sixth byte is passed on but not
+first. A byte sampled on ``ring_in_data`` at a rising edge of ``ring_clk`` is
+on ``ring_out_data`` for the next node to sample at the sixth rising edge
+after it (it changes on the fifth), so that the node can rewrite the header
+once the whole frame is in. A frame whose valid drops before its sixth byte is passed on but not
 served, and the rest of a frame that began while the node was in reset is
 dropped. Header bits:
 
@@ -355,7 +356,7 @@ All registers are 32 bits; unused bits read 0.
    * - 0x0B
      - ``CONTROL``
      - W
-     - ``[0]`` stop, ``[1]`` set kernel valid
+     - ``[0]`` stop, ``[1]`` set kernel valid; a write with both bits 0 is no request and is never refused
    * - 0x0C
      - ``STATUS``
      - R
@@ -490,8 +491,10 @@ first, as a ring stop does; functional reads end at least two cycles before
 the SRAMs' BIST enable rises, which changes only with an idle cycle on each
 side. During the run ``dac_data`` holds the level and ``start`` is ignored.
 At the end ``done`` is set and ``fail[k]`` tells whether lane k's SRAM failed;
-``pass`` is ``done`` with no fail. The run clears kernel valid, so the kernel
-must be loaded again. A request while a run is active does nothing.
+``pass`` is ``done`` with no fail. A run takes 10,240 March operations and
+fewer than 64 cycles of set-up and drain, about 77 us. The run clears kernel
+valid, so the kernel must be loaded again. A request while a run is active
+does nothing, and no second run follows.
 ``test_mode`` holds every SRAM enable low and clears kernel valid.
 
 Resets
@@ -517,8 +520,9 @@ inputs on the first two edges.
        ignored until ready.
    * - ``ring_rst_n``
      - The node's registers return to their reset values and no byte is
-       passed on. A request in flight is dropped; the core never sees a
-       request that was not written. The engine keeps running.
+       passed on. A request in flight is performed at most once, or
+       dropped if it had not crossed yet; the core never sees a request
+       that was not written. The engine keeps running.
    * - ``trst_n``
      - The TAP enters Test-Logic-Reset with ``IDCODE`` selected. A BIST run in
        progress continues and its result stays readable. No run request is

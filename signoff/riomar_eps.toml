@@ -146,3 +146,29 @@ sources.VSS = [
   ["TopMetal2", 3555.0, 567.0],
   ["TopMetal2", 3555.0, 1171.8],
 ]
+
+# Coverage of code that no input reaches
+[[coverage.exclude]]
+module = "eps_start"
+text = ["default: begin"]
+reason = "the engine state never takes the unused code 2'b10"
+
+[[coverage.exclude]]
+module = "eps_mbist"
+text = ["default: begin"]
+reason = "the BIST state never takes the unused codes 6 and 7"
+
+[[coverage.exclude]]
+module = "eps_phase_init"
+text = ["if (setup_write) begin"]
+reason = "a commit reaches the core only after the previous kernel write has been acknowledged at its last bus write, so the set-up never waits for a kernel write in progress"
+
+[[coverage.exclude]]
+module = "eps_kernel_ram"
+text = ["end else if (check_registered && (read_data != {8{expect_registered}})) begin"]
+reason = "only a faulty SRAM sets the fail flag, and the SRAM model never fails"
+
+[[coverage.exclude]]
+module = "eps_cfg_xfer"
+text = ["assign ignored_total = ignored_pending == 16'hFFFF ? ignored_pending"]
+reason = "the core passes its count of ignored starts on within a few ring_clk cycles, so it never holds 65535 of them"

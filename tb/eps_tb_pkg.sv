@@ -9,6 +9,13 @@ package eps_tb_pkg;
 
   localparam int BUS_BITS = LANES * SAMPLE_BITS;
   localparam int START_LATENCY = 12;
+
+  // A byte that ring_in_data holds at rising edge E is held by ring_out_data
+  // at rising edge E + 6, where the next node samples it.
+  localparam int RING_LATENCY = 6;
+
+  // March C- operations of a BIST run
+  localparam int MARCH_CYCLES = 4 * 256 * 10;
   localparam longint Q = 64'd1 << FRACTION_BITS;
 
   typedef logic [BUS_BITS-1:0] bus_t;
@@ -23,7 +30,6 @@ package eps_tb_pkg;
   localparam int REFUSED = 1;
   localparam int PASSED = 2;
   localparam int DROPPED = 3;
-  localparam int SERVED_OR_REFUSED = 4;
 
   // STATUS bits
   localparam int BUSY = 0;
@@ -45,6 +51,7 @@ package eps_tb_pkg;
     longint stop_cycle;
     string label;
     stream_segment choices[$];
+    stream_segment restart;
 
     function new(int kind, longint first, string label);
       this.kind = kind;
@@ -63,6 +70,7 @@ package eps_tb_pkg;
       other.setting = setting;
       other.origin = origin;
       other.stop_cycle = stop_cycle;
+      other.restart = restart;
       return other;
     endfunction
 
@@ -72,11 +80,13 @@ package eps_tb_pkg;
       setting = other.setting;
       origin = other.origin;
       stop_cycle = other.stop_cycle;
+      restart = other.restart;
       label = other.label;
       choices.delete();
     endfunction
 
     function bus_t expected(longint index);
+      if (restart != null && index >= restart.origin) return restart.expected(index);
       if (kind == LEVEL) return level_samples(level);
       return cycle_samples(setting, index - origin, stop_cycle);
     endfunction
@@ -136,6 +146,10 @@ package eps_tb_pkg;
     logic [7:0] ring_bytes[$];
     longint ring_first_out = 0;
     bit ring_watch = 1'b0;
+
+    // start held over several cycles
+    bit start_hold = 1'b0;
+    int start_hold_count = 0;
 
     // what the bench expects of the device
     setting_t shadow;
@@ -335,18 +349,16 @@ package eps_tb_pkg;
       frame = ring_queue.pop_front();
       if (frame.outcome == DROPPED)
         fail($sformatf("%s: frame passed on, header %02h", frame.label, ring_bytes[0]));
-      latency = int'(ring_first_out - frame.sent);
+      latency = int'(ring_first_out - frame.sent) + 1;
       if (latency < ring_latency_min) ring_latency_min = latency;
       if (latency > ring_latency_max) ring_latency_max = latency;
-      if (latency < 1 || latency > 8) fail($sformatf("%s: frame returned after %0d ring cycles", frame.label, latency));
+      if (latency != RING_LATENCY)
+        fail($sformatf("%s: frame returned after %0d ring cycles, specified %0d", frame.label, latency, RING_LATENCY));
       if (ring_bytes.size() != frame.length)
         fail($sformatf("%s: %0d bytes returned, %0d sent", frame.label, ring_bytes.size(), frame.length));
       header = frame.bytes[0];
       if (frame.outcome == SERVED) header = header | 8'h04;
       if (frame.outcome == REFUSED) header = header | 8'h06;
-
-      // a kernel write refused by the core may come back as served
-      if (frame.outcome == SERVED_OR_REFUSED) header = {frame.bytes[0][7:3], 1'b1, ring_bytes[0][1], frame.bytes[0][0]};
       if (ring_bytes[0] !== header)
         fail($sformatf("%s: returned header %02h, expected %02h", frame.label, ring_bytes[0], header));
       for (int index = 1; index < frame.length; index++) begin
@@ -472,6 +484,16 @@ package eps_tb_pkg;
       out = vif.tdo;
     endtask
 
+    // one TAP cycle for each TMS character, with tdo of each cycle returned
+    task tap_walk(string modes, logic [63:0] data_in, output logic [63:0] data_out);
+      bit out;
+      data_out = '0;
+      for (int index = 0; index < modes.len(); index++) begin
+        tap_cycle(modes[index] == "1", data_in[index], out);
+        data_out[index] = out;
+      end
+    endtask
+
     task tap_idle(int count);
       bit out;
       repeat (count) tap_cycle(1'b0, 1'b0, out);
@@ -582,11 +604,16 @@ package eps_tb_pkg;
       shadow = setting;
     endtask
 
+    // commit numbers run from 1 to 255 and skip 0
+    function logic [7:0] next_commit(logic [7:0] number);
+      return number == 8'd255 ? 8'd1 : number + 8'd1;
+    endfunction
+
     task send_commit(output logic [7:0] number);
       logic [31:0] status;
       wait_request_done();
       read_status(status);
-      number = status[15:8] + 8'd1;
+      number = next_commit(status[15:8]);
       ring_write(REG_COMMIT, 32'h0);
     endtask
 
@@ -665,6 +692,41 @@ package eps_tb_pkg;
       note($sformatf("start while %s, expected to be ignored", why));
     endtask
 
+    // start high for a number of cycles, one start in each
+    task start_burst(int count, string why);
+      @(negedge vif.clk);
+      vif.start = 1'b1;
+      run_for(count);
+      vif.start = 1'b0;
+      ignored_starts += count;
+      note($sformatf("%0d starts in a row while %s, expected to be ignored", count, why));
+    endtask
+
+    // start high until start_hold is cleared, counted in start_hold_count
+    task hold_start();
+      @(negedge vif.clk);
+      vif.start = 1'b1;
+      start_hold_count = 0;
+      while (start_hold) begin
+        @(negedge vif.clk);
+        start_hold_count++;
+      end
+      vif.start = 1'b0;
+    endtask
+
+    // stop the core clock low after its next falling edge
+    task hold_core_clock();
+      run_for(1);
+      vif.clk_held = 1'b1;
+      note("core clock held");
+    endtask
+
+    task release_core_clock();
+      vif.clk_held = 1'b0;
+      run_for(1);
+      note("core clock released");
+    endtask
+
     // a stop lands at a cycle that the crossing decides, so it is resolved later
     function stream_segment open_stop(longint request_cycle, string label);
       stream_segment segment;
@@ -739,16 +801,14 @@ package eps_tb_pkg;
     endtask
 
     // resets
+    // every reset is low from time 0, and acts on the first edge of its clock
     task reset_all();
       stream_segment unknown;
       note("reset every domain");
-      unknown = new(IGNORE, 0, "before reset");
+      unknown = new(IGNORE, 0, "first clock edge");
       add_segment(unknown);
-      #2.0;
-      vif.rst_n = 1'b0;
-      vif.ring_rst_n = 1'b0;
-      vif.trst_n = 1'b0;
-      add_segment(level_segment(cycle + 1, '0, "reset"));
+      add_segment(level_segment(1, '0, "reset"));
+      @(negedge vif.ring_clk);
       ring_watch = 1'b1;
       #300.0;
       @(negedge vif.clk);
@@ -765,24 +825,36 @@ package eps_tb_pkg;
     endtask
 
     // core reset alone, with a start on the first two edges after release
-    task core_reset(bit commit_during_reset);
+    // The last ready number before the reset must not be 0, so that the
+    // reset's own ready event can be told apart.
+    task core_reset(bit commit_during_reset, logic [7:0] commit_number);
       logic [31:0] status;
-      logic [31:0] status_before;
-      logic [7:0] ready_number;
-      read_status(status_before);
-      ready_number = status_before[23:16];
+      logic [31:0] kernel_address;
+      logic [31:0] mask;
       @(posedge vif.clk);
       #1.0;
       vif.rst_n = 1'b0;
       run = level_segment(cycle, '0, "core reset");
       add_segment(run);
       note("core reset asserted");
-      wait_status(32'h1 << CORE_RESET, 32'h1 << CORE_RESET, 10, "core in reset");
+
+      // core in reset with busy clear, and the old ready number still shown
+      wait_status((32'h1 << CORE_RESET) | (32'h1 << BUSY), 32'h1 << CORE_RESET, 10, "core in reset");
+      read_status(status);
+      if (status[23:16] == 8'd0) fail($sformatf("bench error: ready number 0 before the core reset, STATUS %08h", status));
+      if (status[15:8] !== commit_number)
+        fail($sformatf("commit number %0d in core reset, expected %0d", status[15:8], commit_number));
+
+      // requests refused in the node, the kernel address kept
       if (commit_during_reset) begin
         ring_write(REG_COMMIT, 32'h0, REFUSED);
+        ring_read(REG_KERNEL_ADDR, kernel_address);
+        ring_write(REG_KERNEL_HIGH, 32'h0, REFUSED);
         ring_drain();
-        expect_error(32'h4, "commit while the core is in reset");
+        expect_register(REG_KERNEL_ADDR, kernel_address, "kernel address after a kernel write refused in the node");
+        expect_error(32'h4, "commit and kernel write while the core is in reset");
       end
+
       @(negedge vif.clk);
       vif.rst_n = 1'b1;
       vif.start = 1'b1;
@@ -790,11 +862,11 @@ package eps_tb_pkg;
       vif.start = 1'b0;
       note("core reset released, start held over the first two edges");
       pending = RESET_SETTING;
-      wait_status((32'h1 << CORE_RESET) | (32'h1 << READY) | (32'h1 << BUSY) | (32'h1 << KERNEL_VALID) | (32'h1 << RUNNING),
-                  32'h1 << READY, 20, "ready after the core reset");
-      read_status(status);
-      if (status[23:16] == ready_number)
-        fail($sformatf("no new ready number after the core reset, STATUS %08h before and %08h after", status_before, status));
+
+      // then a ready event with number 0
+      mask = (32'h1 << CORE_RESET) | (32'h1 << READY) | (32'h1 << BUSY) | (32'h1 << KERNEL_VALID) | (32'h1 << RUNNING) |
+             32'h00ff_ff00;
+      wait_status(mask, (32'h1 << READY) | {16'h0, commit_number, 8'h00}, 20, "ready event 0 after the core reset");
       run_for(300);
       expect_ignored_count("start on the first two edges after the core reset");
     endtask
@@ -923,10 +995,12 @@ package eps_tb_pkg;
         length = (longint'(setting.delay) + longint'(setting.width)) / (LANES * Q) + 12 + pick(0, 40);
         if (length > 300) length = 300;
         run_for(int'(length));
-        if (pick(0, 1) == 1) begin
-          start_ignored("running");
-          run_for(4);
-        end
+        case (pick(0, 2))
+          1: start_ignored("running");
+          2: start_burst(16, "running");
+          default: ;
+        endcase
+        run_for(4);
         stop_run(stop_cycle);
       end
       expect_ignored_count("ignored starts");
@@ -954,6 +1028,109 @@ package eps_tb_pkg;
       end
     endtask
 
+    // stop with start held high, so that the engine restarts in its first stopped cycle
+    // The engine is idle ceil(W / 16) cycles after the stop cycle and stopped one
+    // cycle later, so sample 0 of the restart takes the place of that stopped cycle.
+    task restart_when_stopped(string label);
+      stream_segment segment;
+      stream_segment model;
+      stream_segment choice;
+      longint request_cycle;
+      longint lowest;
+      longint highest;
+      longint flush;
+      longint planned;
+      wait_request_done();
+      start_hold = 1'b1;
+      fork
+        hold_start();
+      join_none
+      request_cycle = cycle;
+      ring_write(REG_CONTROL, 32'h1);
+      segment = open_stop(request_cycle, {run.label, ", stopped with start held"});
+      ring_drain();
+      run_for(40);
+      start_hold = 1'b0;
+      run_for(2 + 3 * START_LATENCY);
+      ignored_starts += start_hold_count - 1;
+
+      // candidates for the stop cycle and the restart
+      model = segment.choices[0];
+      segment.choices.delete();
+      flush = (longint'(model.setting.width) + 16 * Q - 1) / (16 * Q);
+      lowest = segment.first - model.origin;
+      highest = cycle - model.origin;
+      for (int offset = 0; offset <= 4; offset++) begin
+        for (longint candidate = lowest; candidate <= highest; candidate++) begin
+          if (candidate != lowest && !cycle_rises(model.setting, candidate - 1)) continue;
+          planned = model.origin + candidate + flush + 1 + (offset + 1) / 2 * (offset % 2 == 0 ? 1 : -1);
+          if (planned <= segment.first || planned > cycle) continue;
+          choice = model.copy(segment.first);
+          choice.stop_cycle = candidate;
+          choice.restart = run_segment(planned, pending, label);
+          choice.label = $sformatf("stop at run cycle %0d, restart at cycle %0d", candidate, planned);
+          segment.choices.push_back(choice);
+        end
+      end
+      void'(resolve(segment, label));
+      note($sformatf("%s: %s, start held for %0d cycles", label, segment.label, start_hold_count));
+      planned = segment.origin + segment.stop_cycle + flush + 1;
+      if (segment.restart.origin != planned)
+        fail($sformatf("%s: sample 0 at cycle %0d, expected %0d for the stop at run cycle %0d", label,
+                       segment.restart.origin, planned, segment.stop_cycle));
+      run = segment.restart;
+    endtask
+
+    // clear START_IGNORED while ignored starts cross, which counts them after the clear
+    task clear_during_burst();
+      logic [31:0] counted_before;
+      logic [31:0] counted_after;
+      longint start_ring_cycle;
+      longint clear_edge;
+      ring_frame frame;
+      expect_ignored_count("ignored starts before the bursts");
+      ring_write(REG_START_IGNORED, 32'h0);
+      ignored_starts = 0;
+
+      // burst held in the core by its clock, cleared on the ring
+      start_burst(16, "running, before a clear");
+      hold_core_clock();
+      repeat (30) @(negedge vif.ring_clk);
+      ring_read(REG_START_IGNORED, counted_before);
+      ring_write(REG_START_IGNORED, 32'h0);
+      expect_register(REG_START_IGNORED, 32'h0, "ignored starts cleared while the core clock is held");
+      release_core_clock();
+      repeat (30) @(negedge vif.ring_clk);
+      ring_read(REG_START_IGNORED, counted_after);
+      note($sformatf("%0d of 16 ignored starts counted before the clear, %0d after", counted_before, counted_after));
+      if (counted_before + counted_after != 16)
+        fail($sformatf("ignored starts: %0d before the clear and %0d after, of 16", counted_before, counted_after));
+
+      // burst during the clear frame
+      // The ring adds one ignored start per ring_clk cycle, so no more than
+      // one per ring edge between the first start and the clear is lost.
+      frame = new({RING_NODE, 4'b1000}, REG_START_IGNORED, 32'h0, SERVED, "clear during a burst");
+      fork
+        ring_send(frame);
+        begin
+          repeat (3) @(negedge vif.ring_clk);
+          @(negedge vif.clk);
+          start_ring_cycle = ring_cycle;
+          vif.start = 1'b1;
+          run_for(16);
+          vif.start = 1'b0;
+        end
+      join
+      clear_edge = frame.sent + 5;
+      repeat (30) @(negedge vif.ring_clk);
+      ring_read(REG_START_IGNORED, counted_after);
+      note($sformatf("%0d of 16 ignored starts counted after a clear on ring edge %0d, first start after edge %0d",
+                     counted_after, clear_edge, start_ring_cycle));
+      if (counted_after > 16 || counted_after < 16 - (clear_edge - start_ring_cycle))
+        fail($sformatf("%0d ignored starts counted after a clear that met a burst of 16", counted_after));
+      ignored_starts = int'(counted_after);
+    endtask
+
     task test_tail_stop();
       longint stop_cycle;
       setting_t long_pulse;
@@ -974,9 +1151,16 @@ package eps_tb_pkg;
       configure(long_pulse);
       start_run("long pulse");
       run_for(40);
+      start_hold = 1'b1;
+      fork
+        hold_start();
+      join_none
       request_stop(segment);
       wait_status((32'h1 << RUNNING) | (32'h1 << STOPPING), (32'h1 << RUNNING) | (32'h1 << STOPPING), 10, "stopping");
-      start_ignored("stopping");
+      start_hold = 1'b0;
+      run_for(2);
+      ignored_starts += start_hold_count;
+      note($sformatf("start held for %0d cycles over the stop, expected to be ignored", start_hold_count));
       wait_stopped();
       run_for(2 * START_LATENCY);
       stop_cycle = close_stop(segment, "stop in mid-pulse");
@@ -988,9 +1172,18 @@ package eps_tb_pkg;
       configure(make_setting(16 * Q, 4 * Q, 8 * Q, 4000, 6000, 0, 0));
       start_run("D 4");
       run_for(20);
+      clear_during_burst();
       stop_run(stop_cycle);
       configure(make_setting(16 * Q, 12 * Q, 8 * Q, 4000, 6000, 2, 2));
       start_run("D 12");
+      run_for(20);
+      restart_when_stopped("restart with start held, W 8");
+      run_for(20);
+      configure(make_setting(q(20.0), q(3.5), q(18.0), 3000, 5000, 1, 3));
+      stop_run(stop_cycle);
+      start_run("W 18");
+      run_for(20);
+      restart_when_stopped("restart with start held, W 18");
       run_for(20);
       stop_run(stop_cycle);
 
@@ -1022,6 +1215,16 @@ package eps_tb_pkg;
       configure(make_setting(q(2000.0), q(1500.125), q(20.0), 300, 12000, 3, 3));
       start_run("D 1500.125, large period");
       run_for(110);
+      stop_run(stop_cycle);
+
+      // rise times that pass through the upper bits before the first rise
+      configure(make_setting(q(1048640.0), q(200.0), q(100.0), 2000, 9000, 1, 2));
+      start_run("P 2^20 + 64");
+      run_for(40);
+      stop_run(stop_cycle);
+      configure(make_setting(q(16777215.5), q(200.25), q(100.5), 2500, -9000, 2, 1));
+      start_run("P just below 2^24");
+      run_for(40);
       stop_run(stop_cycle);
     endtask
 
@@ -1055,11 +1258,29 @@ package eps_tb_pkg;
       // kernel write while running
       ring_write(REG_KERNEL_ADDR, 32'd17);
       ring_write(REG_KERNEL_LOW, 32'h0);
-      ring_write(REG_KERNEL_HIGH, 32'h0, SERVED_OR_REFUSED);
+      ring_write(REG_KERNEL_HIGH, 32'h0);
       ring_drain();
       expect_error(32'h2, "kernel write while running");
       wait_status(32'h1 << KERNEL_VALID, 32'h1 << KERNEL_VALID, 1, "kernel valid after a refused write");
+      expect_register(REG_KERNEL_ADDR, 32'd18, "kernel address after a write refused by the core");
       stop_run(stop_cycle);
+
+      // hold the core clock, so that requests meet one in flight
+      wait_request_done();
+      hold_core_clock();
+      ring_write(REG_CONTROL, 32'h2);
+      ring_drain();
+      wait_status(32'h1 << IN_FLIGHT, 32'h1 << IN_FLIGHT, 1, "request in flight while the core clock is held");
+      ring_write(REG_COMMIT, 32'h0, REFUSED);
+      ring_write(REG_CONTROL, 32'h1, REFUSED);
+      ring_write(REG_KERNEL_HIGH, 32'h0, REFUSED);
+      ring_drain();
+      expect_register(REG_KERNEL_ADDR, 32'd18, "kernel address after a write refused in the node");
+      expect_error(32'h4, "requests while another is in flight");
+      release_core_clock();
+      wait_request_done();
+      wait_status((32'h1 << KERNEL_VALID) | (32'h1 << RUNNING), 32'h1 << KERNEL_VALID, 1, "after the request in flight");
+      expect_error(32'h0, "no error after the request in flight");
 
       // new level and amplitude, then a quick restart
       start_run("second setting");
@@ -1119,6 +1340,8 @@ package eps_tb_pkg;
     endtask
 
     task test_mbist();
+      logic [63:0] words [256];
+      longint active_cycle;
       logic [63:0] out;
       logic [17:0] bist_status;
       logic [31:0] status;
@@ -1142,6 +1365,28 @@ package eps_tb_pkg;
       tap_instruction(IR_IDCODE);
       tap_dr(32, 64'h0, out);
       if (out[31:0] !== IDCODE) fail($sformatf("IDCODE reads %08h", out[31:0]));
+
+      // IDCODE shifted in two halves with a pause between them
+      tap_walk({"100", {15{"0"}}, "1", "0010", {15{"0"}}, "110"}, 64'h0, out);
+      if ({out[38:23], out[18:3]} !== IDCODE)
+        fail($sformatf("IDCODE over Pause-DR reads %08h", {out[38:23], out[18:3]}));
+
+      // data scan that skips Shift-DR
+      tap_walk("1010110", 64'h0, out);
+      tap_dr(32, 64'h0, out);
+      if (out[31:0] !== IDCODE) fail($sformatf("IDCODE after an empty scan reads %08h", out[31:0]));
+
+      // BYPASS loaded in two halves with a pause between them
+      tap_walk("11000100100110", 64'h0c30, out);
+      if ({out[11:10], out[5:4]} !== 4'b0101) fail($sformatf("IR over Pause-IR captured %b", {out[11:10], out[5:4]}));
+      tap_dr(9, 64'h0b3, out);
+      if (out[8:0] !== 9'h166) fail($sformatf("BYPASS loaded over Pause-IR returned %03h for 0b3", out[8:0]));
+
+      // instruction scan that skips Shift-IR updates the captured 0101, which selects bypass
+      tap_instruction(IR_IDCODE);
+      tap_walk("11010110", 64'h0, out);
+      tap_dr(9, 64'h0b3, out);
+      if (out[8:0] !== 9'h166) fail($sformatf("empty instruction scan returned %03h for 0b3, expected bypass", out[8:0]));
       read_bist_status(bist_status);
       if (bist_status !== 18'h0) fail($sformatf("MBIST_STATUS %05h before any run", bist_status));
       note("TAP IDCODE, BYPASS and MBIST_STATUS checked");
@@ -1190,23 +1435,51 @@ package eps_tb_pkg;
       segment = open_stop(request_cycle, "stopped by BIST");
       note("MBIST_RUN at full rate");
       wait_status(32'h1 << BIST_ACTIVE, 32'h1 << BIST_ACTIVE, 10, "BIST active");
+      active_cycle = cycle;
       wait_stopped();
       run_for(2 * START_LATENCY);
       void'(close_stop(segment, "stop for BIST"));
       start_ignored("BIST is active");
       ring_write(REG_KERNEL_ADDR, 32'd3);
       ring_write(REG_KERNEL_LOW, 32'h0);
-      ring_write(REG_KERNEL_HIGH, 32'h0, SERVED_OR_REFUSED);
+      ring_write(REG_KERNEL_HIGH, 32'h0);
       ring_drain();
       expect_error(32'h2, "kernel write during BIST");
+
+      // set kernel valid and a second MBIST_RUN during the run do nothing
+      wait_request_done();
+      ring_write(REG_CONTROL, 32'h2);
+      ring_drain();
+      wait_request_done();
+      wait_status((32'h1 << KERNEL_VALID) | (32'h1 << BIST_ACTIVE), 32'h1 << BIST_ACTIVE, 1, "kernel valid set during BIST");
+      tap_instruction(IR_MBIST_RUN);
+      tap_dr(1, 64'h1, out);
+      note("set kernel valid and MBIST_RUN during the BIST run");
       wait_bist_done(200);
+
+      // one operation per cycle, ten per word, over four backgrounds
+      if (cycle - active_cycle < MARCH_CYCLES - 200)
+        fail($sformatf("BIST done %0d cycles after it was seen active, a March takes %0d", cycle - active_cycle,
+                       MARCH_CYCLES));
       wait_status((32'h1 << BIST_ACTIVE) | (32'h1 << KERNEL_VALID) | (32'h1 << RUNNING), 32'h0, 10, "after BIST");
       start_ignored("the kernel is invalid after BIST");
       run_for(40);
       expect_ignored_count("starts during and after BIST");
 
+      // every word left by the March holds background 3, which shapes 1 to 3 now read
+      if (checked != captured.size()) fail("bench error: unchecked cycles before the table change");
+      foreach (words[word]) words[word] = eps_model::kernel[word];
+      for (int word = 64; word < 256; word++) eps_model::kernel[word] = {8{8'h0F}};
+      load_kernel(0, 64);
+      configure(make_setting(q(7.25), q(0.5), q(3.0), 8000, 600, 1, 2));
+      start_run("on the words that BIST left");
+      run_for(40);
+      stop_run(stop_cycle);
+      foreach (words[word]) eps_model::kernel[word] = words[word];
+
       // reload, then run again
       load_kernel(0, 256);
+      configure(make_setting(q(2.0), q(0.25), q(1.0), 4000, 8000, 1, 3));
       start_run("full rate after BIST");
       run_for(40);
       stop_run(stop_cycle);
@@ -1231,6 +1504,10 @@ package eps_tb_pkg;
     task test_reload();
       setting_t setting;
       longint stop_cycle;
+      longint start_edge;
+      stream_segment segment;
+      stream_segment choice;
+      string outcomes;
       logic [63:0] words [256];
       setting = make_setting(q(5.375), q(1.1875), q(2.5), 5000, 7500, 0, 3);
       load_kernel(0, 256);
@@ -1267,15 +1544,61 @@ package eps_tb_pkg;
       run_for(40);
       stop_run(stop_cycle);
       expect_error(32'h0, "no error");
+
+      // start near the first kernel write of a reload, at every offset
+      outcomes = "";
+      for (int offset = 2; offset < 14; offset++) begin
+        ring_write(REG_KERNEL_ADDR, 32'd0);
+        ring_write(REG_KERNEL_LOW, eps_model::kernel[0][31:0]);
+        wait_request_done();
+        ring_write(REG_KERNEL_HIGH, eps_model::kernel[0][63:32]);
+        run_for(offset);
+        pulse_start(start_edge);
+        segment = last_segment().copy(start_edge + START_LATENCY);
+        choice = last_segment().copy(start_edge + START_LATENCY);
+        choice.label = "ignored";
+        segment.choices.push_back(choice);
+        choice = run_segment(start_edge + START_LATENCY, pending, "accepted");
+        segment.choices.push_back(choice);
+        add_segment(segment);
+        run_for(3 * START_LATENCY);
+        if (resolve(segment, $sformatf("start %0d cycles after a kernel write", offset)) != 1)
+          fail($sformatf("start %0d cycles after a kernel write: outcome is ambiguous", offset));
+        ring_drain();
+        wait_request_done();
+        expect_register(REG_KERNEL_ADDR, 32'd1, "kernel address after a write that met a start");
+
+        // either the start won and the core refused the write, or the write cleared kernel valid
+        if (segment.kind == RUN && segment.origin == start_edge + START_LATENCY) begin
+          run = segment;
+          outcomes = {outcomes, "s"};
+          wait_status((32'h1 << KERNEL_VALID) | (32'h1 << RUNNING), (32'h1 << KERNEL_VALID) | (32'h1 << RUNNING), 1,
+                      "kernel valid after the start won");
+          expect_error(32'h2, "kernel write refused for a start");
+          stop_run(stop_cycle);
+        end else begin
+          ignored_starts++;
+          outcomes = {outcomes, "w"};
+          wait_status(32'h1 << KERNEL_VALID, 32'h0, 1, "kernel valid after the write won");
+          expect_error(32'h0, "kernel write before a start");
+          set_kernel_valid();
+        end
+        expect_ignored_count($sformatf("start %0d cycles after a kernel write", offset));
+      end
+      note($sformatf("outcomes by offset (s start won, w write won): %s", outcomes));
+      if (outcomes.substr(0, 0) != "s" || outcomes.substr(11, 11) != "w")
+        fail("the offsets did not reach from a start that won to a write that won");
     endtask
 
     task test_reset_start();
       longint stop_cycle;
+      logic [31:0] status;
       load_kernel(0, 256);
       configure(make_setting(q(10.5), q(2.25), q(4.0), 3000, 6000, 1, 2));
       start_run("before the core reset");
       run_for(30);
-      core_reset(1'b0);
+      read_status(status);
+      core_reset(1'b0, status[15:8]);
 
       // a zero kernel leaves the naive levels alone
       if (checked != captured.size()) fail("bench error: unchecked cycles before the table change");
@@ -1295,28 +1618,82 @@ package eps_tb_pkg;
       expect_error(32'h0, "no error");
     endtask
 
+    // commit in flight when a ring reset arrives: performed once or dropped, never repeated
+    task commit_meets_ring_reset(setting_t older, setting_t newer, int delay);
+      ring_frame frame;
+      stream_segment segment;
+      stream_segment choice;
+      longint start_edge;
+      longint stop_cycle;
+      configure(older);
+      write_setting(newer);
+      wait_request_done();
+      frame = new({RING_NODE, 4'b1000}, REG_COMMIT, 32'h0, DROPPED,
+                  $sformatf("commit cut by a ring reset %0d cycles after its last byte", delay));
+      ring_send(frame);
+      repeat (delay) @(negedge vif.ring_clk);
+      #5.0;
+      vif.ring_rst_n = 1'b0;
+      repeat (5) @(negedge vif.ring_clk);
+      vif.ring_rst_n = 1'b1;
+      ring_drain();
+      shadow = RESET_SETTING;
+      ignored_starts = 0;
+      wait_status((32'h1 << BUSY) | (32'h1 << READY) | (32'h1 << IN_FLIGHT) | (32'h1 << RUNNING), 32'h1 << READY, 40,
+                  "ready after a ring reset that cut a commit");
+      expect_error(32'h0, "errors after a ring reset that cut a commit");
+
+      // the next start shows which set the core holds
+      pulse_start(start_edge);
+      segment = last_segment().copy(start_edge + START_LATENCY);
+      choice = run_segment(start_edge + START_LATENCY, older, "the commit was dropped");
+      segment.choices.push_back(choice);
+      choice = run_segment(start_edge + START_LATENCY, newer, "the commit was performed");
+      segment.choices.push_back(choice);
+      add_segment(segment);
+      run_for(3 * START_LATENCY);
+      if (resolve(segment, $sformatf("start after a commit cut %0d cycles after its last byte", delay)) != 1)
+        fail("bench error: both settings give the same output");
+      note($sformatf("ring reset %0d cycles after a commit: %s", delay, segment.label));
+      run = segment;
+      pending = segment.setting;
+      run_for(20);
+      stop_run(stop_cycle);
+    endtask
+
     task test_resets();
       setting_t settings[3];
+      setting_t alternate[2];
       longint stop_cycle;
       logic [63:0] out;
       logic [17:0] bist_status;
       logic [31:0] idcode;
+      logic [31:0] status;
+      logic [7:0] number;
       bit bit_out;
       settings[0] = make_setting(16 * Q, 0, 8 * Q, 2000, 5000, 0, 0);
       settings[1] = make_setting(q(12.5), q(3.75), q(5.0), 6000, 4000, 0, 0);
       settings[2] = make_setting(q(9.0), q(1.0), q(4.5), 1000, 9000, 0, 0);
+      alternate[0] = make_setting(q(7.5), q(2.0), q(3.0), 4000, 7000, 0, 0);
+      alternate[1] = make_setting(q(11.25), q(0.5), q(6.0), 2500, -6000, 0, 0);
       load_kernel(0, 256);
       configure(settings[0]);
       start_run("before the first ring reset");
       run_for(20);
 
-      // ring reset after one commit, while running
+      // a stop is the last request before the ring reset, with the request toggle odd
+      stop_run(stop_cycle);
+      start_run("restarted before the first ring reset");
+      run_for(20);
+
+      // ring reset while running creates no request
       ring_reset(1);
       run_for(20);
       wait_status((32'h1 << RUNNING) | (32'h1 << READY) | (32'h1 << KERNEL_VALID) | (32'h1 << BUSY) | (32'h1 << IN_FLIGHT),
                   (32'h1 << RUNNING) | (32'h1 << READY) | (32'h1 << KERNEL_VALID), 1, "status after ring reset");
+      run_for(200);
       stop_run(stop_cycle);
-      start_run("after a ring reset that followed one commit");
+      start_run("after a ring reset that followed a stop");
       run_for(30);
 
       // ring reset after two commits
@@ -1330,9 +1707,35 @@ package eps_tb_pkg;
       // a frame on the third edge after a ring reset is served
       ring_reset(3);
       run_for(20);
+      stop_run(stop_cycle);
 
-      // core reset while running, a commit in reset, a start on the first edge
-      core_reset(1'b1);
+      // ring reset while a commit is in flight
+      for (int delay = 0; delay < 4; delay++) commit_meets_ring_reset(alternate[delay % 2], alternate[(delay + 1) % 2], delay);
+
+      // commit numbers up to 255
+      configure(settings[0]);
+      read_status(status);
+      number = status[15:8];
+      while (number != 8'd255) begin
+        read_status(status);
+        if (status[IN_FLIGHT]) continue;
+        if (status[15:8] !== number) fail($sformatf("commit number %0d, expected %0d", status[15:8], number));
+        ring_write(REG_COMMIT, 32'h0);
+        number = next_commit(number);
+      end
+      ring_drain();
+      wait_ready(8'd255);
+      note("commit numbers reached 255");
+      start_run("before the core reset");
+      run_for(20);
+
+      // the commit after 255 is number 1, and a core reset drops it
+      wait_request_done();
+      ring_write(REG_COMMIT, 32'h0);
+      core_reset(1'b1, 8'd1);
+      note("the commit after 255 was number 1, and the core reset left ready number 0");
+
+      // a start with the kernel invalid, then the reset setting
       start_ignored("the kernel is invalid after the core reset");
       run_for(20);
       expect_ignored_count("start with the kernel invalid");
@@ -1340,6 +1743,9 @@ package eps_tb_pkg;
       start_run("reset setting after the core reset");
       run_for(30);
       stop_run(stop_cycle);
+
+      // the next commit is number 2
+      configure(settings[1]);
 
       // TAP reset right after MBIST_RUN
       tap_instruction(IR_MBIST_RUN);
