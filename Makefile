@@ -46,7 +46,7 @@ include flow/riomar_eps/rules.mk
 # netlist, read with partition views written from the partition's
 # global-routed database.
 CI := build/ci
-CI_FUNCTION ?= lock,design,bench
+CI_FUNCTION ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= $(THREADS)
 CI_TOP_VIEWS := $(TOP)/part_views
 CI_TOP_BUILD := $(CI)/top_build
