@@ -157,6 +157,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 
+# Connect the scan-out buffers to the supplies
+global_connect
+
 # Every scan flop must have its scan input connected
 set open 0
 foreach entry $flops {

@@ -46,6 +46,7 @@ foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getB
 }
 puts "spare cells: [llength $regions] row regions, pitch $pitch um"
 
+# Create a tie cell with its output net
 proc tie_net {block master name} {
   set tie [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block "${name}_net"]
@@ -120,6 +121,9 @@ foreach region $regions {
   incr region_index
 }
 puts "spare cells: $group_count groups"
+
+# Connect the new cells to the supplies
+global_connect
 
 # Legalize around the new cells
 detailed_placement
