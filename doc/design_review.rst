@@ -8,12 +8,12 @@ budgets across the hierarchy. Every fault that could be shown with a
 failing case is listed below with its fix and the run that covers it. Rows
 R1 to R11 come from the first review of the plan and S1 to S5 from a second
 reading. Rows S6 to S11 come from checking ``doc/interface.rst`` against the
-plan and the RTL, and their fixes are not yet written into the interface.
+plan and the RTL; their fixes are now part of the interface.
 
-Testbench runs are named by their ``+test=`` plusarg. None of the covering
-runs or scripts has been run yet, because the testbench results come later
-and nothing has been placed or routed. A row whose covering case still has
-to be added to a run says so.
+Testbench runs are named by their ``+test=`` plusarg. "Passes" means that
+every run of the testbench passed in the sign-off command at commit
+``b990d33``, with the case in the named run. Layout rows name the run
+record or script that covers them.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ to be added to a run says so.
      - A sample at time n owns the edges in (n - 1, n], its naive level is
        the pulse state at n, and the phase is the time since the edge.
      - ``test=edges`` (edges on, just before and just after sample instants,
-       falls at integer fall times), ``test=random``. Not yet run.
+       falls at integer fall times), ``test=random``. Passes.
    * - R2
      - With P = 37.25, D = 37.0 and W = 10.0, samples 0 to 9 after a start
        were high, the tail of a pulse that never began, with an unfiltered
@@ -42,7 +42,7 @@ to be added to a run says so.
      - Lanes stay low and ignore falls until armed. A start while running
        is ignored and counted. A stop lets the pulse in flight finish.
      - ``test=tail_stop`` (D + W > P, start while running, stop in
-       mid-pulse). Not yet run.
+       mid-pulse). Passes.
    * - R3
      - A commit from P = 1000 to P = 16 + 2^-12 while running left lanes at
        t = 999, above the new period, for about four million cycles. A
@@ -55,7 +55,7 @@ to be added to a run says so.
        Kernel writes only while stopped.
      - ``test=commit`` (commit while running, start at every cycle offset of
        the set-up), ``test=reload`` (kernel write while running refused).
-       Not yet run.
+       Passes.
    * - R4
      - After MBIST_RUN the TAP's request toggle is 1. A lone ``trst_n``
        returned it to 0, the core took that as a new request, and BIST
@@ -67,7 +67,7 @@ to be added to a run says so.
        side is in reset the receiver's reference follows the sender and
        the sender refuses requests. Reset values form a legal setting.
      - ``test=resets`` (each reset alone in mid-traffic, an access in the
-       first cycle after each reset). Not yet run.
+       first cycle after each reset). Passes.
    * - R5
      - With MBIST_RUN at full rate, lanes drove A_MEN in the cycle before
        A_BIST_EN rose, which the SRAM datasheet forbids, and after BIST the
@@ -79,7 +79,7 @@ to be added to a run says so.
        A_BIST_EN falls.
      - ``test=mbist`` (MBIST_RUN at full rate) and the assertion in
        ``eps_kernel_ram`` that no SRAM operation lies within one cycle of an
-       A_BIST_EN change. Not yet run.
+       A_BIST_EN change. Passes.
    * - R6
      - A 160 um centre column had to hold the top's 14,000 cells (about
        240,000 um2 against 203,000 um2) and about 450 vertical nets against
@@ -88,9 +88,10 @@ to be added to a run says so.
      - Control logic moved to the south strip. The column is about 300 um
        wide, sized from a track count at the die centre, and the outline is
        about 3560 x 1780 um.
-     - Track count in ``doc/plan.rst`` (a derivation). Global-route
-       congestion report of the top with the column's overflow, not yet
-       run.
+     - Track count in ``doc/plan.rst``, 449 nets counted from the
+       synthesized top. Global route of the placed top overflowed 2 to 3
+       gcell edges by one track, all in the column with free tracks
+       (``runs/riomar_eps-place-01.rst``).
    * - R7
      - ``tdo`` launched on the falling edge of the 50 ns ``tck`` with a
        25 ns output delay to the next rising edge leaves -0.22 ns before
@@ -149,7 +150,7 @@ to be added to a run says so.
      - Arming follows the unfolded sample number, so sample n is armed
        when n >= D. Note that the step is 0 here, so no lane ever sees its
        time wrap, and arming cannot wait for a wrap.
-     - ``test=arming``. Not yet run.
+     - ``test=arming``. Passes.
    * - S2
      - With P = 16, W = 8 and D = 4, a stop suppressed the rising edges,
        but the lanes' naive levels still rose with the next period, which
@@ -157,7 +158,7 @@ to be added to a run says so.
      - serious
      - After a stop at sample n_s, sample n keeps its level and edges only
        for a pulse that rose before the stop (r >= n - n_s + 1).
-     - ``test=tail_stop``. Not yet run.
+     - ``test=tail_stop``. Passes.
    * - S3
      - New level and amplitude were applied to samples still in the
        pipeline. ``dac_data`` jumped about 8 cycles before sample 0, and a
@@ -165,13 +166,13 @@ to be added to a run says so.
      - moderate
      - The swap strobe travels with sample 0 and replaces the amplitude at
        E10 and the level at E11.
-     - ``test=commit``, ``test=tail_stop``. Not yet run.
+     - ``test=commit``, ``test=tail_stop``. Passes.
    * - S4
      - A start could be accepted halfway through a kernel reload, so the
        engine ran on a table of old and new words.
      - serious
      - Kernel valid is cleared at the first accepted kernel write.
-     - ``test=reload``. Not yet run.
+     - ``test=reload``. Passes.
    * - S5
      - After a core reset the four identical partitions held identical
        start phases, and a start without a commit left the DAC stuck high.
@@ -179,7 +180,7 @@ to be added to a run says so.
      - Phase set-up runs on the reset setting after every core reset, and
        starts are refused until ready. Each partition gets its index on
        tied pins (``cfg_part``).
-     - ``test=reset_start``. Not yet run.
+     - ``test=reset_start``. Passes.
    * - S6
      - The interface passes every ring byte on one ``ring_clk`` cycle later,
        but the served and refused bits sit in the header. Whether a frame
@@ -190,9 +191,9 @@ to be added to a run says so.
      - serious
      - The node holds every byte for one frame (six ``ring_clk`` cycles) and
        sets both bits as the header leaves, as ``eps_ring_node`` does. The
-       interface must state the six-cycle delay.
+       interface states the delay by edges.
      - An illegal commit and a frame cut after its third byte, checked at
-       ``ring_out_data``. Case to be added.
+       ``ring_out_data``. Passes.
    * - S7
      - A start and the first kernel write are decided in the same core
        cycle. The start sees kernel valid still set and is accepted, and
@@ -201,9 +202,8 @@ to be added to a run says so.
        interface has no row for this meeting.
      - moderate
      - The start wins and the kernel write is refused (``ERROR[1]``), as
-       ``eps_start`` decides it. The interface needs the row.
-     - ``test=reload``, start in the cycle of the first kernel write. Case
-       to be added.
+       ``eps_start`` decides it. The interface has the row.
+     - ``test=reload``, start in the cycle of the first kernel write. Passes.
    * - S8
      - ``CONTROL.set kernel valid`` is performed while a BIST run is active,
        after the run has cleared kernel valid. Valid then reads 1 with a
@@ -212,10 +212,9 @@ to be added to a run says so.
        a set does.
      - moderate
      - Kernel valid is held clear for the whole run, including the wait
-       for the engine to stop, as ``eps_start`` does. The interface needs
+       for the engine to stop, as ``eps_start`` does. The interface has
        the row "set kernel valid during BIST does nothing".
-     - ``test=mbist``, a set of kernel valid during the run. Case to be
-       added.
+     - ``test=mbist``, a set of kernel valid during the run. Passes.
    * - S9
      - A ``KERNEL_HIGH`` write that the core refuses because the engine
        runs still advances ``KERNEL_ADDR`` in ``eps_ring_node``, while one
@@ -223,12 +222,12 @@ to be added to a run says so.
        address increments, so a bench cannot predict the address after a
        refused write.
      - minor
-     - The interface must state that ``KERNEL_ADDR`` increments on every
+     - The interface states that ``KERNEL_ADDR`` increments on every
        kernel write sent to the core, refused there or not, and not on one
        refused in the node. After ``ERROR[1]`` software writes
        ``KERNEL_ADDR`` again.
      - ``test=reload``, a kernel write while running followed by a
-       reload. Case to be added.
+       reload. Passes.
    * - S10
      - The commit number is 8 bits, so the 256th commit carries number 0,
        which is also the number of the ready event after a core reset. A
@@ -238,8 +237,7 @@ to be added to a run says so.
      - minor
      - Commit numbers run from 1 to 255 and skip 0, and the interface gives
        0 as the ready number after a core reset.
-     - ``test=resets``, ``rst_n`` during the 256th commit. Case to be
-       added.
+     - ``test=resets``, ``rst_n`` during the 256th commit. Passes.
    * - S11
      - ``start`` is high for 16 core cycles while the engine runs, which
        gives 16 ignored starts in 120 ns. A crossing that carries one event
@@ -251,4 +249,4 @@ to be added to a run says so.
        the crossing when ``START_IGNORED`` is cleared are counted after the
        clear (``doc/interface.rst``).
      - ``test=random``, bursts of starts while running, read after the
-       crossing drains. Case to be added.
+       crossing drains. Passes.

@@ -1,0 +1,85 @@
+Runs
+====
+
+Each run that decided something has a record beside this page. Timing is
+the slow corner with 5% derates and 0.22 ns setup uncertainty; hold is the
+worse of the slow and fast corners. Figures marked *flow* come from the
+flow's own reports, the others from ``signoff``. Area is the standard-cell
+area, and the die area where a run reached GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 11 9 6 9 10 8 17
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``eps_part-synth-01``
+     - partition
+     - placement
+     - +0.205 flow
+     - 0
+     - -0.606 flow, before the tree
+     - 
+     - 
+     - 269,141 cells
+   * - ``eps_part-route-01``
+     - partition
+     - detailed route
+     - +0.726 flow
+     - 0
+     - +0.089 flow
+     - 1 track, 1 edge
+     - 0 router
+     - 279,311 cells
+   * - ``eps_part-fill-01``
+     - partition
+     - filled GDS
+     - 
+     - 
+     - 
+     - 
+     - fill rules, then TM2.c only
+     - 
+   * - ``eps_part-views-01``
+     - partition
+     - views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``eps_part-signoff-01``
+     - partition
+     - sign-off
+     - +0.801
+     - 0
+     - +0.061
+     - 
+     - 1 (TM2.c)
+     - 876,573 die
+   * - ``riomar_eps-place-01``
+     - top
+     - placement
+     - +0.111 flow
+     - 0
+     - +0.072 flow
+     - 3 tracks, 3 edges
+     - 
+     - 179,588 cells
+   * - ``riomar_eps-cts-01``
+     - top
+     - clock tree
+     - +0.351 flow
+     - 0
+     - +0.063 flow
+     - 
+     - 
+     - 187,297 cells
