@@ -1,6 +1,7 @@
 # Metal fill in the GDS
 
 import json
+import re
 import sys
 
 import pya
@@ -33,8 +34,114 @@ def shapes_on(layer, datatypes):
     return region.merged()
 
 
-# Keep fill inside the die by the edge margin
-die = pya.Region(top.bbox()).sized(-um(settings["edge_margin"]))
+# Variables of a makefile
+def make_variables(path):
+    variables = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                variables[match.group(1)] = match.group(2)
+    return variables
+
+
+# Options of the one stripe command on a layer of a grid script
+def stripe_options(path, layer_name):
+    found = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["add_pdn_stripe"] and "-layer" in words and words[words.index("-layer") + 1] == layer_name:
+                found.append(words[1:])
+    if len(found) != 1:
+        fail(f"{path} has {len(found)} {layer_name} stripe commands, not one")
+    options = {}
+    words = found[0]
+    position = 0
+    while position < len(words):
+        if position + 1 < len(words) and not words[position + 1].startswith("-"):
+            options[words[position]] = words[position + 1]
+            position += 2
+        else:
+            options[words[position]] = True
+            position += 1
+    return options
+
+
+# Lanes of the top's straps over the partition, in its own coordinates
+def strap_lanes(straps, box):
+    config = make_variables(straps["config"])
+    options = stripe_options(straps["grid"], straps["layer_name"])
+
+    # Only width, pitch and offset are understood; any other option (a
+    # spacing, a strap count) would move the straps, so the lanes are not
+    # guessed then
+    known = {"-grid", "-layer", "-width", "-pitch", "-offset", "-starts_with", "-extend_to_boundary"}
+    unknown = set(options) - known
+    if unknown:
+        fail(f"cannot derive the {straps['layer_name']} straps with {' '.join(sorted(unknown))}")
+    width = float(options["-width"])
+    pitch = float(options["-pitch"])
+    offset = float(options["-offset"])
+
+    # Place the rows as partition_place.tcl does: the south pair over the
+    # strip, the north pair over the channel
+    try:
+        core = [float(value) for value in config["CORE_AREA"].split()]
+        strip_rows = int(config["SOUTH_STRIP_ROWS"])
+        channel_rows = int(config["CHANNEL_ROWS"])
+    except (KeyError, ValueError) as error:
+        fail(f"cannot read the rows from {straps['config']}: {error}")
+    row = straps["row_height"]
+    height = box.height() * dbu
+    south = core[1] + strip_rows * row
+    north = south + height + channel_rows * row
+
+    # The grid centres its first strap at the core's lower edge plus the
+    # offset and spaces the supplies evenly over the pitch: the top's
+    # floorplan has straps centred every 37.8 um from y = 37.8 with the pitch
+    # of 75.6 um, and every 41.58 um from 37.8 with 83.16 um
+    step = pitch / straps["supplies"]
+    centres = []
+    centre = core[1] + offset
+    while centre - width / 2 < core[3]:
+        centres.append(centre)
+        centre += step
+    print(f"metal fill: {straps['layer_name']} straps of the top {width:g} um wide every {step:g} um, "
+          f"partition rows at y {south:.2f} and {north:.2f}, {north - south:.2f} um or "
+          f"{(north - south) / step:.3f} steps apart")
+
+    lanes = pya.Region()
+    for row_y in (south, north):
+        for centre in centres:
+            low = centre - row_y - width / 2 - straps["space"]
+            high = centre - row_y + width / 2 + straps["space"]
+            if high > 0 and low < height:
+                lanes.insert(pya.Box(box.left, box.bottom + um(low), box.right, box.bottom + um(high)))
+    return lanes.merged()
+
+
+# Gaps that split each band between lanes into equal rows
+def row_cuts(box, lanes, tile, gap, min_width):
+    cuts = pya.Region()
+    bands = pya.Region(box) - lanes
+    for band in bands.each():
+        low = band.bbox().bottom
+        high = band.bbox().top
+        span = high - low
+        count = max(1, -(-(span + um(gap)) // um(tile + gap)))
+        height = (span - (count - 1) * um(gap)) // count
+        if height < um(min_width) and count > 1:
+            count -= 1
+            height = um(tile)
+        position = low + height
+        for row in range(count - 1):
+            cuts.insert(pya.Box(box.left, position, box.right, position + um(gap)))
+            position += um(gap) + height
+        if position < high:
+            cuts.insert(pya.Box(box.left, position, box.right, high))
+    return cuts
+
 
 # Find the macros, which keep every layer that they use to themselves
 macro_area = pya.Region()
@@ -44,14 +151,27 @@ for instance in top.each_inst():
 print(f"metal fill: {macro_area.count()} macros")
 
 for name, rule in settings["layers"].items():
+    # Keep fill inside the die by the edge margin
+    die = pya.Region(top.bbox()).sized(-um(rule.get("edge_margin", settings["edge_margin"])))
+
     layer = rule["layer"]
     metal = shapes_on(layer, rule["datatypes"])
     free = die - metal.sized(um(rule["space_to_metal"]))
     if not rule["over_macros"]:
         free -= macro_area.sized(um(rule["space_to_metal"]))
 
+    # Keep out of every lane where a strap of the top can cross the
+    # partition in either row
+    lanes = pya.Region()
+    if "top_straps" in rule:
+        lanes = strap_lanes(rule["top_straps"], top.bbox())
+        free -= lanes
+        share = 100 * free.area() / die.area()
+        print(f"metal fill: {name} keeps out of {lanes.count()} lanes, {share:.1f}% of the die left free")
+
     # Cut the free area into tiles by a grid of gaps, open it by the least
-    # width and close the notches narrower than the least space
+    # width and close the notches narrower than the least space. Between
+    # lanes the rows follow the bands instead of the grid.
     tile = rule["tile"]
     gap = rule["gap"]
     box = die.bbox()
@@ -60,10 +180,13 @@ for name, rule in settings["layers"].items():
     while position < box.right:
         cuts.insert(pya.Box(position, box.bottom, position + um(gap), box.top))
         position += um(tile + gap)
-    position = box.bottom + um(tile)
-    while position < box.top:
-        cuts.insert(pya.Box(box.left, position, box.right, position + um(gap)))
-        position += um(tile + gap)
+    if "top_straps" in rule:
+        cuts += row_cuts(box, lanes, tile, gap, rule["min_width"])
+    else:
+        position = box.bottom + um(tile)
+        while position < box.top:
+            cuts.insert(pya.Box(box.left, position, box.right, position + um(gap)))
+            position += um(tile + gap)
     pieces = free - cuts
     half_width = um(rule["min_width"] / 2)
     half_space = um(rule["min_space"] / 2)
@@ -82,6 +205,8 @@ for name, rule in settings["layers"].items():
         fill -= dropped
     if not markers.is_empty():
         fail(f"{name} still breaks the fill rules")
+    if "top_straps" in rule and not (fill & lanes).is_empty():
+        fail(f"{name} fill reaches into a lane of the top's straps")
 
     target = layout.layer(layer, rule["fill_datatype"])
     top.shapes(target).insert(fill)
@@ -90,6 +215,8 @@ for name, rule in settings["layers"].items():
     print(f"metal fill: {name} {fill.count()} shapes, density {100 * area / die_area:.1f}%")
     if area / die_area < rule["min_density"]:
         fail(f"{name} stays under its least density of {100 * rule['min_density']:.0f}%")
+    if "max_density" in rule and area / die_area > rule["max_density"]:
+        fail(f"{name} passes its greatest density of {100 * rule['max_density']:.0f}%")
 
 layout.write(output)
 print(f"metal fill: wrote {output}")
