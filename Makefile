@@ -38,6 +38,16 @@ $(KIT)/%.lib: $(PLATFORM_DIR)/lib/%.lib | build/.made
 include flow/eps_part/rules.mk
 include flow/riomar_eps/rules.mk
 
+# Sign-off of every level from the RTL, the partition first because the top
+# reads its views and its verdict, then the project's own checks
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-eps_part || status=1; \
+	$(MAKE) --no-print-directory signoff-riomar_eps || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
 # Continuous integration
 #
 # The function checks of the top (its bench drives all four partitions), the

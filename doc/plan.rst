@@ -629,6 +629,19 @@ within the planned 17,000-cell partition, and six taps come nearest it
 scan, placement, repair and spares the partition holds 17,416 standard
 cells.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``df1ba78``, the last change under ``rtl/``.
+The testbench passes every run on it, with 99.4% of lines and 99.1% of
+branches covered and both mutant bars met. From here on an RTL change needs
+a reason from a report, a review finding or a failing test, and goes in as
+an ECO where the layout is frozen.
+
+The outline derived from the measured partition (1610.4 x 544.32 um at 52%
+of its free area), the 449-net column (300.48 um) and the 2:1 rule is
+3561.6 x 1780.8 um, a die area of 6,342,497 um2.
+
 Estimates and measurements
 --------------------------
 
