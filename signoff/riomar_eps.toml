@@ -2,6 +2,9 @@
 include = "signoff/riomar_eps.limits.toml"
 design = "design.json"
 
+# The router's check over 190,000 decap cells outlasts the default time-outs
+patience = 12
+
 [vars]
 build = "build"
 

@@ -16,8 +16,11 @@ puts [format "clock balance: partition registers at %.3f ns" $target]
 # registers' mean arrival is within half a fine cell of the target
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-foreach group {dac_bank control crossbar} {
+foreach group {dac_bank control crossbar spare} {
   set tap [$block findInst clock_tap_$group]
+  if {$tap eq "NULL"} {
+    continue
+  }
   set sinks [tree_sinks [[$tap findITerm X] getNet]]
   set box [$tap getBBox]
   set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]

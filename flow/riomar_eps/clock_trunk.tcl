@@ -17,8 +17,8 @@ if {$clock_net eq "NULL"} {
 # Take every sink off the port's net, sorted by where it is fed from: the
 # partitions from the H-tree, the DAC bank from the start of the trunk, the
 # crossbar and the start capture register from the branch point, and the
-# control logic from the foot of the column
-set sinks [dict create partition {} dac_bank {} crossbar {} control {}]
+# control logic and the spare flops from the foot of the column
+set sinks [dict create partition {} dac_bank {} crossbar {} control {} spare {}]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   set name [$inst getName]
@@ -28,6 +28,8 @@ foreach iterm [$clock_net getITerms] {
     set group dac_bank
   } elseif {[regexp {^u_overlap[./]|^u_start[./]start_captured} $name]} {
     set group crossbar
+  } elseif {[regexp {^spare_} $name]} {
+    set group spare
   } else {
     set group control
   }
@@ -38,14 +40,15 @@ dict for {group members} $sinks {
   puts "clock trunk: $group [llength $members] sinks"
 }
 
-# Add one buffer at a place and return its output net
+# Add one buffer at a place and return its output net, which must not take
+# the buffer's own name, since Verilog keeps cells and wires in one name space
 proc add_buffer {master name x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   return $output
@@ -106,9 +109,14 @@ foreach {name feed} [list u_part0 $south u_part1 $south u_part2 $north u_part3 $
 }
 
 # Hang each group of top registers on a tap of its own at the group's
-# centre, on which the tree builder makes the subtree
+# centre, on which the tree builder makes the subtree. The spare flops are
+# spread over every row region, so they get a tree apart from the control
+# logic's, which would otherwise be stretched to their latency.
 set taps {}
-foreach {group root} [list dac_bank $dac_root control $control_root crossbar $branch] {
+foreach {group root} [list dac_bank $dac_root control $control_root crossbar $branch spare $control_root] {
+  if {[llength [dict get $sinks $group]] == 0} {
+    continue
+  }
   set x 0
   set y 0
   foreach iterm [dict get $sinks $group] {

@@ -85,6 +85,17 @@ export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 
+# Spare cells
+#
+# Groups are added after placement on a grid of at most SPARE_PITCH over each
+# rectangle of rows (the south strip, the channel and the two halves of the
+# column), with the outer nodes half a step inside its edges. The widest step
+# is 195.6 x 153.1 um in the strip, which leaves every point within 124 um of
+# a group. The spare flops hang on a clock tap of their own.
+export SPARE_PITCH = 200
+export SPARE_LIMIT = 150
+export SPARE_CLOCK = clk
+
 # Clock tree
 #
 # The core clock runs on a trunk of its own (clock_trunk.tcl) from the
@@ -115,11 +126,35 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(TOP_FLOW)/clock_balance.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
+export CLOCK_INSERTION_LIMIT = 5.1
+export CLOCK_SKEW_LIMIT = 0.7
+
+# Partition edge antennas
+#
+# The partitions' abstract has no antenna areas, so a diode goes beside each
+# partition input and each gate that a partition drives after the tree is
+# built (partition_antennas.tcl). The check after routing wants one on the
+# same net within ANTENNA_REACH of each.
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_REACH = 20
 
 # Global route
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/route_adjustment.tcl
+
+# Detailed route, decap and fill cells
+#
+# Every free site gets decap before detailed routing, so that the router
+# keeps clear of its Metal1. Only gaps too narrow for a decap get fill cells.
+export PRE_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/decap.tcl
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
+
+# Final GDS: the partition's own shapes (rules.mk empties its copies of the
+# kit's cells) and the SRAM from the kit
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/riomar_eps/objects/eps_part_own.gds \
+  $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -9,9 +9,12 @@ TOP_FLOORPLAN_FLOW := flow/riomar_eps/config.mk flow/riomar_eps/scan_swap.tcl fl
   flow/riomar_eps/partition_place.tcl flow/riomar_eps/pins.tcl flow/riomar_eps/rows.tcl \
   flow/riomar_eps/regions.tcl flow/riomar_eps/pdn.tcl flow/common/make_tracks.tcl flow/common/fastroute.tcl
 TOP_PLACE_FLOW := flow/riomar_eps/scan_stitch.tcl
+TOP_SPARE_FLOW := flow/riomar_eps/spare_cells.tcl flow/common/supply_check.tcl
 TOP_CTS_FLOW := flow/riomar_eps/clock_trunk.tcl flow/riomar_eps/clock_balance.tcl flow/riomar_eps/clock_latency.tcl \
   flow/common/cts_repair.tcl
+TOP_ANTENNA_FLOW := flow/riomar_eps/partition_antennas.tcl flow/common/supply_check.tcl
 TOP_GRT_FLOW := flow/common/route_adjustment.tcl
+TOP_ROUTE_FLOW := flow/common/decap.tcl
 
 # The top's own sources: the design less the partition's, with the common package
 TOP_RTL ?= $(shell python3 -c 'import json; top = json.load(open("design.json"))["files"]; \
@@ -47,16 +50,21 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_PART_VIEWS)/eps_part.lef
 
 .PHONY: views-riomar_eps synth-riomar_eps floorplan-riomar_eps place-riomar_eps cts-riomar_eps grt-riomar_eps \
-  early-riomar_eps clean-riomar_eps
+  route-riomar_eps final-riomar_eps antennas-riomar_eps signoff-riomar_eps early-riomar_eps clean-riomar_eps
 views-riomar_eps: $(TOP_VIEWS)
 synth-riomar_eps: $(TOP)/synth.v
 floorplan-riomar_eps: $(TOP_RESULTS)/2_floorplan.odb $(TOP)/floorplan.def $(TOP)/column_nets.rpt \
   $(TOP)/floorplan_cells.rpt $(TOP)/floorplan.png $(TOP)/power_taps.rpt
 place-riomar_eps: floorplan-riomar_eps $(TOP_RESULTS)/3_place.odb $(TOP)/placed.def $(TOP)/placed.png $(TOP)/place_timing.rpt \
-  $(TOP)/place_cells.rpt $(TOP)/scan_chains.rpt $(TOP)/congestion.rpt
+  $(TOP)/place_cells.rpt $(TOP)/scan_chains.rpt $(TOP)/congestion.rpt $(TOP)/spares_place.rpt
 cts-riomar_eps: $(TOP_RESULTS)/4_cts.odb $(TOP)/cts.def $(TOP)/cts.png $(TOP)/cts_timing.rpt $(TOP)/cts_clock.rpt $(TOP)/cts_cells.rpt
 grt-riomar_eps: $(TOP_RESULTS)/5_1_grt.odb $(TOP)/grt.def $(TOP)/grt_timing.rpt $(TOP)/grt_clock.rpt $(TOP)/grt_congestion.rpt \
   $(TOP)/grt_cells.rpt
+route-riomar_eps: $(TOP_RESULTS)/5_route.odb $(TOP)/routed.def $(TOP)/route_timing.rpt $(TOP)/route_clock.rpt \
+  $(TOP)/route_cells.rpt
+final-riomar_eps: $(TOP)/final.def $(TOP)/final.v $(TOP)/final.gds $(TOP)/final_timing.rpt $(TOP)/final_clock.rpt \
+  $(TOP)/final_cells.rpt $(TOP)/final_supply.rpt $(TOP)/final_antennas.rpt $(TOP)/spares_final.rpt $(TOP)/final.png \
+  $(TOP)/views/riomar_eps_spares.txt
 
 # Synthesize the top with the partitions as blocks
 $(TOP)/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_PART_VIEWS)/eps_part_slow.lib tools/synth.tcl tools/tools.mk | build/.made
@@ -83,8 +91,18 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_FLOW)
 $(TOP)/floorplan.def: $(TOP_RESULTS)/2_floorplan.odb
 	cp $(TOP_RESULTS)/2_floorplan.odb.def $@
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_FLOW)
-	$(TOP_ORFS) do-place
+$(TOP_RESULTS)/3_5_place_dp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_FLOW)
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
+	$(TOP_ORFS) 3_5_place_dp.odb.def
+
+# Add the spare groups to the placed top, which then stands as the placement result
+$(TOP_RESULTS)/3_6_spares.odb: $(TOP_RESULTS)/3_5_place_dp.odb $(TOP_SPARE_FLOW)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/riomar_eps/spare_cells.tcl RUN_LOG_NAME_STEM=3_6_spares \
+	  SPARE_SOURCE=3_5_place_dp SPARE_SDC=3_place.sdc SPARE_RESULT=3_6_spares
+	$(TOP_ORFS) 3_6_spares.odb.def
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_6_spares.odb
+	cp $< $@
 	$(TOP_ORFS) 3_place.odb.def 3_place.odb.v
 
 $(TOP)/placed.def: $(TOP_RESULTS)/3_place.odb
@@ -92,8 +110,19 @@ $(TOP)/placed.def: $(TOP_RESULTS)/3_place.odb
 	cp $(TOP_RESULTS)/3_place.odb.v $(TOP)/placed.v
 
 # Build the clock trunk, the taps' subtrees and their padding, then repair
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_FLOW)
-	$(TOP_ORFS) do-cts
+$(TOP_RESULTS)/4_1_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_FLOW)
+	$(TOP_ORFS) do-4_1_cts
+	$(TOP_ORFS) 4_1_cts.odb.def
+
+# Put the diodes at the partition edges before global routing, and let them
+# stand as the clock tree result
+$(TOP_RESULTS)/4_2_antennas.odb: $(TOP_RESULTS)/4_1_cts.odb $(TOP_ANTENNA_FLOW)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/riomar_eps/partition_antennas.tcl RUN_LOG_NAME_STEM=4_2_antennas \
+	  ANTENNA_SOURCE=4_1_cts ANTENNA_SDC=4_cts.sdc ANTENNA_RESULT=4_2_antennas
+	$(TOP_ORFS) 4_2_antennas.odb.def
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_2_antennas.odb
+	cp $< $@
 	$(TOP_ORFS) 4_cts.odb.def
 
 $(TOP)/cts.def: $(TOP_RESULTS)/4_cts.odb
@@ -105,6 +134,71 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_GRT_FLOW)
 
 $(TOP)/grt.def: $(TOP_RESULTS)/5_1_grt.odb
 	cp $(TOP_RESULTS)/5_1_grt.odb.def $@
+
+# Place decap in every free site, route in detail and repair antennas
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_ROUTE_FLOW)
+	$(TOP_ORFS) do-5_2_route
+	$(TOP_ORFS) 5_2_route.odb.def
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) 5_route.odb.def
+
+$(TOP)/routed.def: $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_route.odb.def $@
+
+# Write the final database, netlist and parasitics, and merge the GDS
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) do-6_final.sdc do-6_report
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP)/objects/eps_part_own.gds
+	$(TOP_ORFS) do-gds
+
+# Take the partition's GDS without its copies of the kit's cells, which the
+# merge adds from the kit's own files
+$(TOP)/objects/eps_part_own.gds: $(TOP_PART_VIEWS)/eps_part.gds flow/riomar_eps/partition_gds.py
+	@mkdir -p $(@D)
+	klayout -b -r flow/riomar_eps/partition_gds.py -rd input=$< -rd output=$@ \
+	  -rd kit="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds"
+
+$(TOP)/final.def: $(TOP_RESULTS)/6_final.odb
+	cp $(TOP_RESULTS)/6_final.def $@
+
+$(TOP)/final.v: $(TOP_RESULTS)/6_final.odb
+	cp $(TOP_RESULTS)/6_final.v $@
+
+# Fill metal in the GDS alone, which the sign-off decks allow in the top cell
+$(TOP)/final.gds: $(TOP_RESULTS)/6_final.gds flow/common/metal_fill.py flow/riomar_eps/metal_fill.json
+	klayout -b -r flow/common/metal_fill.py -rd input=$< -rd output=$@ -rd rules=flow/riomar_eps/metal_fill.json \
+	  2>&1 | tee $(TOP)/metal_fill.log
+
+# Check the filled GDS for antennas with a run-time copy of the kit's deck
+# that counts a layer's area only while no diode is joined to the net below
+# it. The kit's deck passes a gate as soon as any diode is on its net, also
+# one that only a higher metal joins, so it misses the partition edges.
+TOP_ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+$(TOP)/antenna_strict.lyrdb: $(TOP)/final.gds
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(TOP_ANTENNA_DECKS)'|" $(TOP_ANTENNA_DECKS)/antenna.drc > $(TOP)/antenna_strict.drc
+	klayout -b -r $(TOP)/antenna_strict.drc -rd input=$(abspath $<) -rd topcell=riomar_eps -rd report=$(abspath $@) \
+	  2>&1 | tee $(TOP)/antenna_strict.log
+	test -s $@
+
+# Hand the spare cell list over with the layout
+$(TOP)/views/riomar_eps_spares.txt: $(TOP)/spares_final.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+antennas-riomar_eps: $(TOP)/antenna_strict.lyrdb
+
+# Sign off the top, in full or with a few check groups (SIGNOFF_ONLY)
+signoff-riomar_eps: final-riomar_eps
+	signoff run signoff/riomar_eps.toml $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY) --out build/signoff/riomar_eps-only) \
+	  -j $(THREADS)
 
 # Draw each stage from its DEF
 $(TOP)/%.png: $(TOP)/%.def flow/common/save_image.tcl
@@ -124,6 +218,10 @@ $(TOP)/cts_cells.rpt: $(TOP_RESULTS)/4_cts.odb
 $(TOP)/cts_cells.rpt: TOP_STAGE = 4_cts
 $(TOP)/grt_cells.rpt: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP)/grt_cells.rpt: TOP_STAGE = 5_1_grt
+$(TOP)/route_cells.rpt: $(TOP_RESULTS)/5_route.odb
+$(TOP)/route_cells.rpt: TOP_STAGE = 5_route
+$(TOP)/final_cells.rpt: $(TOP_RESULTS)/6_final.odb
+$(TOP)/final_cells.rpt: TOP_STAGE = 6_final
 
 $(TOP)/%_timing.rpt: flow/common/report_timing.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=$(TOP_STAGE)_timing \
@@ -135,6 +233,10 @@ $(TOP)/cts_timing.rpt: $(TOP_RESULTS)/4_cts.odb
 $(TOP)/cts_timing.rpt: TOP_STAGE = 4_cts
 $(TOP)/grt_timing.rpt: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP)/grt_timing.rpt: TOP_STAGE = 5_1_grt
+$(TOP)/route_timing.rpt: $(TOP_RESULTS)/5_route.odb
+$(TOP)/route_timing.rpt: TOP_STAGE = 5_route
+$(TOP)/final_timing.rpt: $(TOP_RESULTS)/6_final.odb
+$(TOP)/final_timing.rpt: TOP_STAGE = 6_final
 
 # Report the core clock's arrival by register group, and its insertion and skew
 $(TOP)/%_clock.rpt: flow/riomar_eps/clock_report.tcl flow/riomar_eps/clock_latency.tcl
@@ -145,6 +247,34 @@ $(TOP)/cts_clock.rpt: $(TOP_RESULTS)/4_cts.odb
 $(TOP)/cts_clock.rpt: TOP_STAGE = 4_cts
 $(TOP)/grt_clock.rpt: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP)/grt_clock.rpt: TOP_STAGE = 5_1_grt
+$(TOP)/route_clock.rpt: $(TOP_RESULTS)/5_route.odb
+$(TOP)/route_clock.rpt: TOP_STAGE = 5_route
+$(TOP)/final_clock.rpt: $(TOP_RESULTS)/6_final.odb
+$(TOP)/final_clock.rpt: TOP_STAGE = 6_final
+
+# List the spare cells and measure every cell's distance to the nearest group
+$(TOP)/spares_%.txt: flow/common/spare_list.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/spare_list.tcl RUN_LOG_NAME_STEM=$(TOP_STAGE)_spare_list \
+	  REPORT_STAGE=$(TOP_STAGE) SPARE_LIST=$(abspath $@)
+
+$(TOP)/spares_%.rpt: $(TOP)/spares_%.txt flow/common/spare_distance.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/spare_distance.tcl RUN_LOG_NAME_STEM=$(TOP_STAGE)_spare_distance \
+	  REPORT_STAGE=$(TOP_STAGE) SPARE_LIST=$(abspath $<) REPORT_FILE=$(abspath $@)
+
+$(TOP)/spares_place.txt: $(TOP_RESULTS)/3_place.odb
+$(TOP)/spares_place.txt $(TOP)/spares_place.rpt: TOP_STAGE = 3_place
+$(TOP)/spares_final.txt: $(TOP_RESULTS)/6_final.odb
+$(TOP)/spares_final.txt $(TOP)/spares_final.rpt: TOP_STAGE = 6_final
+
+# Check that every cell is on its supplies
+$(TOP)/final_supply.rpt: $(TOP_RESULTS)/6_final.odb flow/common/supply_check.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/supply_check.tcl RUN_LOG_NAME_STEM=6_final_supply \
+	  SUPPLY_STAGE=6_final SUPPLY_REPORT=$(abspath $@)
+
+# Check that the partition edges kept their diodes through routing and repair
+$(TOP)/final_antennas.rpt: $(TOP_RESULTS)/6_final.odb flow/riomar_eps/antenna_check.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/riomar_eps/antenna_check.tcl RUN_LOG_NAME_STEM=6_final_antennas \
+	  REPORT_STAGE=6_final REPORT_FILE=$(abspath $@)
 
 $(TOP)/scan_chains.rpt: $(TOP_RESULTS)/3_place.odb flow/riomar_eps/scan_trace.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/riomar_eps/scan_trace.tcl RUN_LOG_NAME_STEM=3_place_scan \
