@@ -100,7 +100,9 @@ record or script that covers them.
      - ``tdo`` stays on the falling edge as IEEE 1149.1 requires, and its
        half-period output delay is counted from that edge
        (``-clock_fall``), with the reason beside the constraint.
-     - Sign-off timing of ``tdo`` in every mode and corner. Not yet run.
+     - Sign-off timing of ``tdo`` in every mode and corner. The early
+       sign-off of the top reads the budget from the falling edge; the
+       top's whole sign-off run has not finished yet.
    * - R8
      - In scan shift every SRAM control flop shifts random data while the
        SRAM clocks run, so A_BIST_EN toggles next to operations on both
@@ -109,8 +111,10 @@ record or script that covers them.
      - Memory enables and A_BIST_EN are held low while ``test_mode`` is
        high. BIST runs with ``test_mode`` low, and ``test_mode`` clears
        kernel valid.
-     - Scan shift simulation through every chain, with the
-       ``eps_kernel_ram`` assertion of R5 active. Not yet run.
+     - Scan shift simulation through every chain of the final netlists
+       (``make scan-shift``): 2 and 8 chains return their pattern. The
+       ``eps_kernel_ram`` assertion is not part of a netlist simulation,
+       so the enables held low in shift are shown by the RTL alone.
    * - R9
      - SRAM input hold at the slow corner is 0.76 to 1.1 ns against 0.27 to
        0.39 ns of clock-to-output in the driving flops. About 2,400 pins
@@ -121,7 +125,8 @@ record or script that covers them.
        within the skew target, or by delay cells counted in the cell
        budget.
      - Hold at slow and fast after the clock tree, and the cell count by
-       class in the run record. Not yet run.
+       class: the partition meets hold at +0.061 ns (fast) with 420 hold
+       cells in its 18,242 (``runs/eps_part-signoff-01.rst``).
    * - R10
      - Crossbar registers balanced to the partition clock pins were about
        1 ns early against the partition registers behind their own trees,
@@ -130,8 +135,11 @@ record or script that covers them.
      - moderate
      - Top registers are balanced against the partition register arrival
        taken from the partition timing views.
-     - Flat skew and insertion script over both levels, and flat hold. Not
-       yet run.
+     - Flat skew and insertion script over both levels, and flat hold
+       (``make clock-tree``, ``make flat-timing``). On the routed top with
+       the partitions' views the flow measures 2.45 to 3.14 ns and 0.65 ns
+       skew at slow (``runs/riomar_eps-route-01.rst``); the flat scripts
+       wait for the top's whole sign-off run.
    * - R11
      - Spares placed only in logic regions left decap-only rows of the
        south strip up to 1,200 um from a spare group, against the 150 um
@@ -139,8 +147,9 @@ record or script that covers them.
      - moderate
      - Spare grid over every row region of both levels, pitch at most
        200 um.
-     - Spare-distance script over every standard cell of each level. Not
-       yet run.
+     - Spare-distance script over every standard cell of each level:
+       farthest 120.7 um in the partition and 127.0 um at the top
+       (``runs/eps_part-route-01.rst``, ``runs/riomar_eps-spares-01.rst``).
    * - S1
      - With P = 16, W = 8 and D = 12, lanes 0 to 11 hold folded time 0 to
        11 for ever and never reached the delay. Lanes 0 to 3 carry samples

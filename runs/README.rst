@@ -83,3 +83,33 @@ area, and the die area where a run reached GDS.
      - 
      - 
      - 187,297 cells
+   * - ``riomar_eps-spares-01``
+     - top
+     - placement with spares
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``riomar_eps-route-01``
+     - top
+     - filled GDS
+     - +0.553 flow
+     - 0
+     - +0.067 flow
+     - 2 tracks, 2 edges
+     - 0 router
+     - 6,342,497 die
+   * - ``eps_part-fill-02``
+     - partition
+     - DRC trial with TopMetal2 fill
+     - 
+     - 
+     - 
+     - 
+     - 0 (trial grid)
+     - 
+
+``signoff.csv`` holds the figures of the partition's last whole sign-off
+run (``signoff run signoff/eps_part.toml --record``).
