@@ -92,6 +92,11 @@ reason = "the layout swaps in scan flops and stitches two chains, so scan_out is
 # Five taps per rail, three on the north edge and two on the east edge, each on
 # a TopMetal1 strap of its rail (VDD at x = 42.6 + 50.4 k, VSS at 17.4 + 50.4 k).
 [power]
+# Take the activity of the steady full-rate window, the heavier workload;
+# averaged over the whole run, the kernel load would dilute it about threefold
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 sources.VDD = [
   ["TopMetal1", 244.2, 500.0],
   ["TopMetal1", 798.6, 500.0],

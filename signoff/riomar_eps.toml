@@ -135,6 +135,11 @@ reason = "the layout swaps in scan flops and stitches eight chains, so scan_out 
 # Five taps per rail, three on the north edge and two on the east edge, each on
 # a TopMetal2 strap of its rail (VDD at y = 75.6 k, VSS at 37.8 + 75.6 k).
 [power]
+# Take the activity of the steady full-rate window, the heavier workload;
+# averaged over the whole run, the kernel load would dilute it about threefold
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 sources.VDD = [
   ["TopMetal2", 593.0, 1738.8],
   ["TopMetal2", 1780.0, 1738.8],
