@@ -65,6 +65,15 @@ area, and the die area where a run reached GDS.
      - 
      - 1 (TM2.c)
      - 876,573 die
+   * - ``eps_part-signoff-02``
+     - partition
+     - sign-off, power and IR
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ``riomar_eps-place-01``
      - top
      - placement
