@@ -12,7 +12,7 @@ eps_part,excepted_endpoints,0
 eps_part,exceptions,3
 eps_part,hold_slack_ns,0.06093
 eps_part,period_ns,7.5
-eps_part,power_mw,10.3995
+eps_part,power_mw,38.0087
 eps_part,setup_slack_ns,0.801262
 eps_part,synth_cells,14802
 eps_part,timed_endpoints,19037
