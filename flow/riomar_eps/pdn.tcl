@@ -8,16 +8,23 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid: cell rails, TopMetal1 up over the top's own rows and
-# TopMetal2 across the whole die, with the pins on TopMetal2. TopMetal2 has a
-# density floor of 25%, and the partitions leave it empty, so the straps take
-# 24 of every 75.6 um (32%). Each rail reaches TopMetal1 through a via stack
-# as wide as the strap, which closes Metal2 to Metal5 there, so the TopMetal1
-# straps are kept narrow: they take 9% of the column's vertical tracks.
+# TopMetal2 across the whole die, with the pins on TopMetal2. The partitions
+# draw their current through the TopMetal2 straps, and the south pair is fed
+# from the north taps down the column's TopMetal1, so the TopMetal1 straps
+# are 12 um wide and the TopMetal2 straps 14 um.
+#
+# The TopMetal2 pitch is 83.16 um, so that the two rows of partitions, which
+# lie seven pitches apart, see the straps at the same heights. The partitions
+# keep their own TopMetal2 fill in the lanes between the straps, which they
+# need for the TopMetal2 density floor at their own level.
+#
+# Each rail reaches TopMetal1 through a via stack of at most two columns of
+# cuts. A stack as wide as the strap would close Metal2 to Metal5 under it.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 50.4 -offset 12.6
-add_pdn_stripe -grid core -layer TopMetal2 -width 12.0 -pitch 75.6 -offset 18.9 -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_stripe -grid core -layer TopMetal1 -width 12.0 -pitch 50.4 -offset 12.6
+add_pdn_stripe -grid core -layer TopMetal2 -width 14.0 -pitch 83.16 -offset 18.9 -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Join the partitions' TopMetal1 supply pins from the TopMetal2 straps
