@@ -133,7 +133,8 @@ reason = "the layout swaps in scan flops and stitches eight chains, so scan_out 
 
 # Supply taps
 # Five taps per rail, three on the north edge and two on the east edge, each on
-# a TopMetal2 strap of its rail (VDD at y = 75.6 k, VSS at 37.8 + 75.6 k).
+# a TopMetal2 strap of its rail. The straps are centred at 37.8 + 41.58 k um,
+# VSS for even k and VDD for odd k.
 [power]
 # Take the activity of the steady full-rate window, the heavier workload;
 # averaged over the whole run, the kernel load would dilute it about threefold
@@ -141,18 +142,18 @@ workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 sources.VDD = [
-  ["TopMetal2", 593.0, 1738.8],
-  ["TopMetal2", 1780.0, 1738.8],
-  ["TopMetal2", 2967.0, 1738.8],
-  ["TopMetal2", 3555.0, 604.8],
-  ["TopMetal2", 3555.0, 1209.6],
+  ["TopMetal2", 593.0, 1742.58],
+  ["TopMetal2", 1780.0, 1742.58],
+  ["TopMetal2", 2967.0, 1742.58],
+  ["TopMetal2", 3555.0, 578.34],
+  ["TopMetal2", 3555.0, 1160.46],
 ]
 sources.VSS = [
   ["TopMetal2", 593.0, 1701.0],
   ["TopMetal2", 1780.0, 1701.0],
   ["TopMetal2", 2967.0, 1701.0],
-  ["TopMetal2", 3555.0, 567.0],
-  ["TopMetal2", 3555.0, 1171.8],
+  ["TopMetal2", 3555.0, 619.92],
+  ["TopMetal2", 3555.0, 1202.04],
 ]
 
 # Coverage of code that no input reaches

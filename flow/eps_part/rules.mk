@@ -109,8 +109,11 @@ $(PART)/final.def: $(PART_RESULTS)/6_final.odb
 $(PART)/final.v: $(PART_RESULTS)/6_final.odb
 	cp $(PART_RESULTS)/6_final.v $@
 
-# Fill metal in the GDS alone, which the sign-off decks allow in the top cell
-$(PART)/final.gds: $(PART_RESULTS)/6_final.gds flow/common/metal_fill.py flow/eps_part/metal_fill.json
+# Fill metal in the GDS alone, which the sign-off decks allow in the top cell.
+# The TopMetal2 fill keeps out of the lanes where the top's straps cross the
+# partition, so it is redone when the top's outline or grid changes.
+$(PART)/final.gds: $(PART_RESULTS)/6_final.gds flow/common/metal_fill.py flow/eps_part/metal_fill.json \
+  flow/riomar_eps/config.mk flow/riomar_eps/pdn.tcl
 	klayout -b -r flow/common/metal_fill.py -rd input=$< -rd output=$@ -rd rules=flow/eps_part/metal_fill.json \
 	  2>&1 | tee $(PART)/metal_fill.log
 
