@@ -1,7 +1,7 @@
 # Tool commands
 
 TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
-THREADS ?= 4
+THREADS ?= 8
 
 # Synthesis
 SYNTH_TOOL ?= gatesyn
