@@ -32,7 +32,7 @@ cts-eps_part: $(PART_RESULTS)/4_cts.odb $(PART)/cts_timing.rpt
 grt-eps_part: $(PART_RESULTS)/5_1_grt.odb $(PART)/grt_timing.rpt
 route-eps_part: $(PART_RESULTS)/5_route.odb $(PART)/route_timing.rpt $(PART)/route_cells.rpt
 final-eps_part: $(PART)/final.def $(PART)/final.gds $(PART)/final.v $(PART)/final_timing.rpt \
-  $(PART)/final_cells.rpt $(PART)/spares_final.rpt $(PART)/final.png
+  $(PART)/final_cells.rpt $(PART)/spares_final.rpt $(PART)/final.png $(PART)/scan_chains.rpt
 views-eps_part: final-eps_part $(PART_VIEWS)/eps_part.lef $(PART_VIEWS)/eps_part.gds $(PART_VIEWS)/eps_part_spares.txt \
   $(foreach corner,slow typ fast,$(PART_VIEWS)/eps_part_$(corner).lib) $(PART)/views_check.rpt
 
