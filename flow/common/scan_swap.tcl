@@ -1,5 +1,7 @@
 # Scan flop swap
 
+source [file join [file dirname [info script]] clock_source.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -16,14 +18,24 @@ if {$scan_enable eq "NULL"} {
   utl::error FLW 920 "no net $::env(SCAN_ENABLE) to drive the scan enables"
 }
 
-# Find every plain flop by its master
+# Find the plain flops on the scan clocks, and leave those on SCAN_PLAIN_CLOCKS off the chains
+set plain_clocks [env_var_or_empty SCAN_PLAIN_CLOCKS]
 set flops {}
+set kept 0
 foreach inst [$block getInsts] {
-  if {[dict exists $scan_twin [[$inst getMaster] getName]]} {
+  if {![dict exists $scan_twin [[$inst getMaster] getName]]} {
+    continue
+  }
+  set source [clock_source $inst]
+  if {$source in $plain_clocks} {
+    incr kept
+  } elseif {$source in $::env(SCAN_CLOCKS)} {
     lappend flops $inst
+  } else {
+    utl::error FLW 922 "[$inst getName] is clocked from '$source', which is neither a scan clock nor a plain clock"
   }
 }
-puts "scan swap: [llength $flops] flops"
+puts "scan swap: [llength $flops] flops, $kept left plain"
 
 # Replace each one by its twin under the same name and nets
 foreach inst $flops {
@@ -44,14 +56,14 @@ foreach inst $flops {
   [$scan_flop findITerm SCE] connect $scan_enable
 }
 
-# Check that no plain flop is left
+# Check that only the flops left plain on purpose remain
 set left 0
 foreach inst [$block getInsts] {
   if {[dict exists $scan_twin [[$inst getMaster] getName]]} {
     incr left
   }
 }
-if {$left > 0} {
-  utl::error FLW 921 "$left flops were not swapped"
+if {$left != $kept} {
+  utl::error FLW 921 "[expr {$left - $kept}] flops were not swapped"
 }
 puts "scan swap: done"

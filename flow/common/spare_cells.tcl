@@ -19,12 +19,14 @@ set gates {
   mux_0  sg13g2_mux2_1
 }
 set flop_master sg13g2_dfrbpq_1
-set clock_port [$block findBTerm [get_full_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]]
+set clock_port [$block findBTerm $::env(SPARE_CLOCK)]
 if {$clock_port eq "NULL" || [set clock_net [$clock_port getNet]] eq "NULL"} {
-  utl::error FLW 950 "no clock net for the spare flops"
+  utl::error FLW 950 "no clock net $::env(SPARE_CLOCK) for the spare flops"
 }
 
-# Merge rows that touch into rectangular row regions
+# Cut the rows into rectangles, in which rows of the same span that touch
+# join one. Rows of another span stay apart, because a bounding box of
+# touching rows could reach over a macro or a partition.
 set regions {}
 foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]] {
   set box [$row getBBox]
@@ -32,9 +34,8 @@ foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getB
   set index 0
   foreach region $regions {
     lassign $region llx lly urx ury
-    if {[$box yMin] <= $ury && [$box yMax] >= $lly && [$box xMin] < $urx && [$box xMax] > $llx} {
-      lset regions $index [list [expr {min($llx, [$box xMin])}] [expr {min($lly, [$box yMin])}] \
-        [expr {max($urx, [$box xMax])}] [expr {max($ury, [$box yMax])}]]
+    if {[$box xMin] == $llx && [$box xMax] == $urx && [$box yMin] == $ury} {
+      lset regions $index 3 [$box yMax]
       set merged 1
       break
     }
@@ -45,6 +46,19 @@ foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getB
   }
 }
 puts "spare cells: [llength $regions] row regions, pitch $pitch um"
+
+# Placement region whose box holds a point, or none. A group inside a region
+# must join it, or the legalizer pushes it out of the region.
+proc region_group {block x y} {
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return [lindex [$region getGroups] 0]
+      }
+    }
+  }
+  return {}
+}
 
 # Create a tie cell with its output net
 proc tie_net {block master name} {
@@ -71,8 +85,9 @@ foreach region $regions {
   set rows [expr {max(1, int(ceil($height / $pitch - 1e-9)))}]
   set step_x [expr {$width / $columns}]
   set step_y [expr {$height / $rows}]
-  puts [format "spare cells: region %d, %.1f x %.1f um, %d x %d groups, step %.1f x %.1f um" \
-    $region_index $width $height $columns $rows $step_x $step_y]
+  puts [format "spare cells: region %d at %.2f %.2f, %.2f x %.2f um, %d x %d groups, step %.1f x %.1f um, %.1f um to the farthest point" \
+    $region_index [expr {$llx / double($dbu)}] [expr {$lly / double($dbu)}] $width $height $columns $rows \
+    $step_x $step_y [expr {hypot($step_x, $step_y) / 2}]]
 
   for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
@@ -98,7 +113,7 @@ foreach region $regions {
         lappend members $inst
       }
 
-      # Clock the flop, so that it is timed and the tree builder may move it
+      # Clock the flop from the port, so that it is timed and the clock tree takes it in
       set flop [odb::dbInst_create $block [$db findMaster $flop_master] "${name}_flop"]
       [$flop findITerm CLK] connect $clock_net
       [$flop findITerm D] connect $net_flop_d
@@ -106,9 +121,13 @@ foreach region $regions {
       lappend members $flop
 
       # Keep the gates and their ties out of repair, and leave the flop to the tree builder
+      set group [region_group $block $x $y]
       foreach inst $members {
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
+        if {$group ne {}} {
+          $group addInst $inst
+        }
         if {$inst ne $flop && $inst ne $tie_flop_d && $inst ne $tie_flop_reset} {
           $inst setDoNotTouch 1
         }
@@ -122,10 +141,9 @@ foreach region $regions {
 }
 puts "spare cells: $group_count groups"
 
-# Connect the new cells to the supplies
+# Join the new cells to the supplies, check every supply pin and legalize
 global_connect
-
-# Legalize around the new cells
+source [file join [file dirname [info script]] supply_check.tcl]
 detailed_placement
 check_placement -verbose
 

@@ -55,10 +55,15 @@ export POST_MACRO_PLACE_TCL = $(PART_FLOW)/pins.tcl
 export PDN_TCL = $(PART_FLOW)/pdn.tcl
 
 # Scan
+#
+# Each chain takes a band of rows and snakes through it in strips of eight
+# rows, so that it starts and ends at the pin edge.
 export SCAN_CHAINS = 2
 export SCAN_ENABLE = scan_en
 export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
+export SCAN_CLOCKS = clk
+export SCAN_ORDER = snake
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -91,6 +96,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/route_adjustment.tcl
 # point lies farther than SPARE_PITCH / sqrt(2) = 141 um from a group.
 export SPARE_PITCH = 200
 export SPARE_LIMIT = 150
+export SPARE_CLOCK = clk
 
 # Detailed route, decap and fill cells
 export PRE_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/decap.tcl

@@ -15,8 +15,9 @@ PART_RUN = $(PART_ORFS) run
 
 # Scripts that each stage reads
 PART_FLOORPLAN_FLOW := flow/eps_part/config.mk flow/eps_part/macro_place.tcl flow/eps_part/pins.tcl \
-  flow/eps_part/pdn.tcl flow/common/scan_swap.tcl flow/common/make_tracks.tcl
-PART_PLACE_FLOW := flow/common/scan_stitch.tcl
+  flow/eps_part/pdn.tcl flow/common/scan_swap.tcl flow/common/clock_source.tcl flow/common/make_tracks.tcl
+PART_PLACE_FLOW := flow/common/scan_stitch.tcl flow/common/clock_source.tcl
+PART_SPARE_FLOW := flow/common/spare_cells.tcl flow/common/supply_check.tcl
 PART_CTS_FLOW := flow/common/cts_repair.tcl
 PART_GRT_FLOW := flow/common/fastroute.tcl flow/common/route_adjustment.tcl
 PART_ROUTE_FLOW := flow/common/decap.tcl
@@ -64,7 +65,7 @@ $(PART_RESULTS)/3_5_place_dp.odb: $(PART_RESULTS)/2_floorplan.odb $(PART_PLACE_F
 	$(PART_ORFS) 3_3_place_gp.odb.def 3_4_place_resized.odb.def 3_5_place_dp.odb.def
 
 # Add the spare groups to the placed design, which then stands as the placement result
-$(PART_RESULTS)/3_6_spares.odb: $(PART_RESULTS)/3_5_place_dp.odb flow/common/spare_cells.tcl
+$(PART_RESULTS)/3_6_spares.odb: $(PART_RESULTS)/3_5_place_dp.odb $(PART_SPARE_FLOW)
 	$(PART_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/spare_cells.tcl RUN_LOG_NAME_STEM=3_6_spares \
 	  SPARE_SOURCE=3_5_place_dp SPARE_SDC=3_place.sdc SPARE_RESULT=3_6_spares
 	$(PART_ORFS) 3_6_spares.odb.def
@@ -195,7 +196,7 @@ $(PART)/route_cells.rpt: PART_STAGE = 5_route
 $(PART)/final_cells.rpt: $(PART_RESULTS)/6_final.odb
 $(PART)/final_cells.rpt: PART_STAGE = 6_final
 
-$(PART)/scan_chains.rpt: $(PART_RESULTS)/3_place.odb flow/common/scan_trace.tcl
+$(PART)/scan_chains.rpt: $(PART_RESULTS)/3_place.odb flow/common/scan_trace.tcl flow/common/clock_source.tcl
 	$(PART_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/scan_trace.tcl RUN_LOG_NAME_STEM=3_place_scan \
 	  REPORT_STAGE=3_place REPORT_FILE=$(abspath $@)
 

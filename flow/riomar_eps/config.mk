@@ -61,7 +61,7 @@ export MACRO_PLACE_HALO = 0 0
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(COMMON_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
-export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/partition_place.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
@@ -74,15 +74,26 @@ export POWER_TAP_LAYER = TopMetal2
 export POWER_TAP_EDGE = 5
 
 # Scan
+#
+# The top's flops are split into a west and an east half, and each half by
+# height among the chains of the partitions on its side (SCAN_COLUMNS, south
+# pair first). A chain takes its ring clock flops nearest first from its
+# scan input pin, then a lockup latch and the core clock flops, and runs on
+# through the partition that the netlist connects it to. The TAP's flops on
+# tck stay plain.
 export SCAN_CHAINS = 8
 export SCAN_ENABLE = scan_en
 export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
+export SCAN_CLOCKS = ring_clk clk
+export SCAN_PLAIN_CLOCKS = tck
+export SCAN_ORDER = nearest
+export SCAN_COLUMNS = {0 1 4 5} {2 3 6 7}
 
 # Placement
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 
 # Spare cells

@@ -5,11 +5,11 @@ TOP_RESULTS := $(TOP)/results/ihp-sg13g2/riomar_eps/base
 TOP_SDC ?= constraints/riomar_eps_flow.sdc
 
 # Scripts that each stage reads
-TOP_FLOORPLAN_FLOW := flow/riomar_eps/config.mk flow/riomar_eps/scan_swap.tcl flow/riomar_eps/clock_source.tcl \
+TOP_FLOORPLAN_FLOW := flow/riomar_eps/config.mk flow/common/scan_swap.tcl flow/common/clock_source.tcl \
   flow/riomar_eps/partition_place.tcl flow/riomar_eps/pins.tcl flow/riomar_eps/rows.tcl \
   flow/riomar_eps/regions.tcl flow/riomar_eps/pdn.tcl flow/common/make_tracks.tcl flow/common/fastroute.tcl
-TOP_PLACE_FLOW := flow/riomar_eps/scan_stitch.tcl
-TOP_SPARE_FLOW := flow/riomar_eps/spare_cells.tcl flow/common/supply_check.tcl
+TOP_PLACE_FLOW := flow/common/scan_stitch.tcl flow/common/clock_source.tcl
+TOP_SPARE_FLOW := flow/common/spare_cells.tcl flow/common/supply_check.tcl
 TOP_CTS_FLOW := flow/riomar_eps/clock_trunk.tcl flow/riomar_eps/clock_balance.tcl flow/riomar_eps/clock_latency.tcl \
   flow/common/cts_repair.tcl
 TOP_ANTENNA_FLOW := flow/riomar_eps/partition_antennas.tcl flow/common/supply_check.tcl
@@ -97,7 +97,7 @@ $(TOP_RESULTS)/3_5_place_dp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_FLOW
 
 # Add the spare groups to the placed top, which then stands as the placement result
 $(TOP_RESULTS)/3_6_spares.odb: $(TOP_RESULTS)/3_5_place_dp.odb $(TOP_SPARE_FLOW)
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/riomar_eps/spare_cells.tcl RUN_LOG_NAME_STEM=3_6_spares \
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/spare_cells.tcl RUN_LOG_NAME_STEM=3_6_spares \
 	  SPARE_SOURCE=3_5_place_dp SPARE_SDC=3_place.sdc SPARE_RESULT=3_6_spares
 	$(TOP_ORFS) 3_6_spares.odb.def
 
@@ -276,8 +276,8 @@ $(TOP)/final_antennas.rpt: $(TOP_RESULTS)/6_final.odb flow/riomar_eps/antenna_ch
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/riomar_eps/antenna_check.tcl RUN_LOG_NAME_STEM=6_final_antennas \
 	  REPORT_STAGE=6_final REPORT_FILE=$(abspath $@)
 
-$(TOP)/scan_chains.rpt: $(TOP_RESULTS)/3_place.odb flow/riomar_eps/scan_trace.tcl
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/riomar_eps/scan_trace.tcl RUN_LOG_NAME_STEM=3_place_scan \
+$(TOP)/scan_chains.rpt: $(TOP_RESULTS)/3_place.odb flow/common/scan_trace.tcl flow/common/clock_source.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/scan_trace.tcl RUN_LOG_NAME_STEM=3_place_scan \
 	  REPORT_STAGE=3_place REPORT_FILE=$(abspath $@)
 
 # Find the supply taps on the top grid for the IR analysis
