@@ -123,7 +123,10 @@ reset-x-riomar_eps:
 	@cat $(CHECKS)/riomar_eps/reset_x.verdict
 
 # Memory BIST from the TAP
-BENCH_SOURCES := model/eps_model.sv tb/eps_tb_if.sv tb/eps_tb_pkg.sv
+#
+# The testbench sets the SRAM fault controls, so their package comes first.
+# The kit's SRAM model never reads them.
+BENCH_SOURCES := tb/eps_sram_fault_pkg.sv model/eps_model.sv tb/eps_tb_if.sv tb/eps_tb_pkg.sv
 BLOCK_SOURCES = $(CHECK_MODELS) rtl/eps_pkg.sv $(CHECK_PART_NETLIST) $(CHECK_RUN_TOP_NETLIST) $(BENCH_SOURCES)
 
 mbist-final:

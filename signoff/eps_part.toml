@@ -24,6 +24,13 @@ sdc = ["constraints/eps_part_bist.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+# The kit's core behind a wrapper that can stick one cell, so that the bench
+# can show the BIST a faulty SRAM
+model = [
+  "tb/eps_sram_fault_pkg.sv",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+  "tb/eps_sram_model.sv",
+]
 
 # Port budgets
 #

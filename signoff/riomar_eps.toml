@@ -27,6 +27,13 @@ sdc = ["constraints/riomar_eps_bist.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+# The kit's core behind a wrapper that can stick one cell, so that the bench
+# can show the BIST a faulty SRAM
+model = [
+  "tb/eps_sram_fault_pkg.sv",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+  "tb/eps_sram_model.sv",
+]
 
 [[macro]]
 name = "eps_part"
@@ -171,11 +178,6 @@ reason = "the BIST state never takes the unused codes 6 and 7"
 module = "eps_phase_init"
 text = ["if (setup_write) begin"]
 reason = "a commit reaches the core only after the previous kernel write has been acknowledged at its last bus write, so the set-up never waits for a kernel write in progress"
-
-[[coverage.exclude]]
-module = "eps_kernel_ram"
-text = ["end else if (check_registered && (read_data != {8{expect_registered}})) begin"]
-reason = "only a faulty SRAM sets the fail flag, and the SRAM model never fails"
 
 [[coverage.exclude]]
 module = "eps_cfg_xfer"

@@ -14,8 +14,17 @@ package eps_tb_pkg;
   // at rising edge E + 6, where the next node samples it.
   localparam int RING_LATENCY = 6;
 
-  // March C- operations of a BIST run
+  // March C- operations of a BIST run, and the cycles of set-up and drain around them
   localparam int MARCH_CYCLES = 4 * 256 * 10;
+  localparam int BIST_SETUP_CYCLES = 64;
+
+  // BIST done passes two tck flops and the result copy before a Capture-DR
+  // can read it, which takes up to five tck periods of 50 ns.
+  localparam int TAP_CROSSING_CYCLES = 34;
+
+  // A data scan begun at a rising edge of tck captures three tck periods later
+  localparam int TAP_CAPTURE_CYCLES = 20;
+
   localparam longint Q = 64'd1 << FRACTION_BITS;
 
   typedef logic [BUS_BITS-1:0] bus_t;
@@ -146,6 +155,10 @@ package eps_tb_pkg;
     logic [7:0] ring_bytes[$];
     longint ring_first_out = 0;
     bit ring_watch = 1'b0;
+
+    // core cycles of the last Capture-DR and Update-DR
+    longint dr_capture_cycle = 0;
+    longint dr_update_cycle = 0;
 
     // start held over several cycles
     bit start_hold = 1'b0;
@@ -526,12 +539,14 @@ package eps_tb_pkg;
       tap_cycle(1'b1, 1'b0, out);
       tap_cycle(1'b0, 1'b0, out);
       tap_cycle(1'b0, 1'b0, out);
+      dr_capture_cycle = cycle;
       for (int index = 0; index < bits; index++) begin
         tap_cycle(index == bits - 1, data_in[index], out);
         data_out[index] = out;
       end
       tap_cycle(1'b1, 1'b0, out);
       tap_cycle(1'b0, 1'b0, out);
+      dr_update_cycle = cycle;
     endtask
 
     task tap_instruction(logic [IR_BITS-1:0] code);
@@ -559,6 +574,66 @@ package eps_tb_pkg;
         run_for(200);
       end
       fail("memory BIST not done");
+    endtask
+
+    // bound the BIST run from the cycle in which its March can begin
+    // The first capture comes before a whole March could have run and must
+    // not see done. The second comes after the set-up, the drain and the
+    // crossing to the TAP too, and must hold the result.
+    task expect_bist_window(longint earliest_start, longint latest_start, logic [LANES-1:0] fail_lanes, string what);
+      logic [63:0] out;
+      logic [17:0] expected;
+      longint early_limit;
+      longint late_limit;
+      expected = {fail_lanes, fail_lanes == '0, 1'b1};
+      early_limit = earliest_start + MARCH_CYCLES;
+      late_limit = latest_start + MARCH_CYCLES + BIST_SETUP_CYCLES + TAP_CROSSING_CYCLES;
+      tap_instruction(IR_MBIST_STATUS);
+
+      // not done before a whole March
+      if (cycle + TAP_CAPTURE_CYCLES + 10 > early_limit)
+        fail($sformatf("bench error: %s: cycle %0d is too late to look before cycle %0d", what, cycle, early_limit));
+      @(posedge vif.tck);
+      while (cycle + TAP_CAPTURE_CYCLES + 7 < early_limit) @(posedge vif.tck);
+      tap_dr(1, 64'h0, out);
+      if (dr_capture_cycle > early_limit)
+        fail($sformatf("bench error: %s: early capture at cycle %0d, after cycle %0d", what, dr_capture_cycle, early_limit));
+      if (out[0] !== 1'b0)
+        fail($sformatf("%s: done at cycle %0d, %0d cycles after the March could begin, which is less than a March of %0d",
+                       what, dr_capture_cycle, dr_capture_cycle - earliest_start, MARCH_CYCLES));
+      note($sformatf("%s: not done at cycle %0d, %0d cycles after the March could begin", what, dr_capture_cycle,
+                     dr_capture_cycle - earliest_start));
+
+      // done within the run length
+      @(posedge vif.tck);
+      while (cycle + TAP_CAPTURE_CYCLES < late_limit) @(posedge vif.tck);
+      tap_dr(18, 64'h0, out);
+      if (dr_capture_cycle < late_limit)
+        fail($sformatf("bench error: %s: late capture at cycle %0d, before cycle %0d", what, dr_capture_cycle, late_limit));
+      if (out[17:0] !== expected)
+        fail($sformatf("%s: MBIST_STATUS %05h at cycle %0d, %0d cycles after the March had to begin, expected %05h", what,
+                       out[17:0], dr_capture_cycle, dr_capture_cycle - latest_start, expected));
+      note($sformatf("%s: done by cycle %0d, %0d cycles after the March had to begin, pass %0d, fail %04h", what,
+                     dr_capture_cycle, dr_capture_cycle - latest_start, out[1], out[17:2]));
+    endtask
+
+    // BIST run on SRAMs with one stuck cell each, started while the engine is stopped
+    task bist_with_fault(logic [LANES-1:0] lanes, logic [7:0] address, int position, bit stuck, string what);
+      logic [63:0] out;
+      eps_sram_fault::lanes = lanes;
+      eps_sram_fault::address = address;
+      eps_sram_fault::position = position;
+      eps_sram_fault::stuck = stuck;
+      eps_sram_fault::seen = '0;
+      note($sformatf("%s: bit %0d of word %02h stuck at %0d in the SRAMs of lanes %04h", what, position, address, stuck,
+                     lanes));
+      tap_instruction(IR_MBIST_RUN);
+      tap_dr(1, 64'h1, out);
+      expect_bist_window(dr_update_cycle, dr_update_cycle, lanes, what);
+      if (eps_sram_fault::seen !== lanes)
+        fail($sformatf("bench error: %s: the stuck cell changed reads in lanes %04h, expected %04h", what,
+                       eps_sram_fault::seen, lanes));
+      eps_sram_fault::lanes = '0;
     endtask
 
     task run_for(int cycles);
@@ -747,6 +822,13 @@ package eps_tb_pkg;
       return 1'b0;
     endfunction
 
+    // first core cycle in which a start would be taken after a stop at run cycle stop_cycle
+    function longint stopped_cycle(stream_segment segment, longint stop_cycle);
+      longint flush;
+      flush = (longint'(segment.setting.width) + 16 * Q - 1) / (16 * Q);
+      return segment.origin - START_LATENCY + stop_cycle + flush + 1;
+    endfunction
+
     // candidates differ only where a cycle before them holds a rising edge
     function longint close_stop(stream_segment segment, string what);
       longint lowest;
@@ -850,7 +932,9 @@ package eps_tb_pkg;
         ring_write(REG_COMMIT, 32'h0, REFUSED);
         ring_read(REG_KERNEL_ADDR, kernel_address);
         ring_write(REG_KERNEL_HIGH, 32'h0, REFUSED);
+        ring_write(REG_CONTROL, 32'h0);
         ring_drain();
+        note("a CONTROL write of 0 was served while the core was in reset");
         expect_register(REG_KERNEL_ADDR, kernel_address, "kernel address after a kernel write refused in the node");
         expect_error(32'h4, "commit and kernel write while the core is in reset");
       end
@@ -1274,7 +1358,9 @@ package eps_tb_pkg;
       ring_write(REG_COMMIT, 32'h0, REFUSED);
       ring_write(REG_CONTROL, 32'h1, REFUSED);
       ring_write(REG_KERNEL_HIGH, 32'h0, REFUSED);
+      ring_write(REG_CONTROL, 32'h0);
       ring_drain();
+      note("a CONTROL write of 0 was served while a request was in flight");
       expect_register(REG_KERNEL_ADDR, 32'd18, "kernel address after a write refused in the node");
       expect_error(32'h4, "requests while another is in flight");
       release_core_clock();
@@ -1348,9 +1434,13 @@ package eps_tb_pkg;
       logic [7:0] number;
       longint stop_cycle;
       longint request_cycle;
+      longint march_start;
+      longint latest_start;
+      longint fall_cycle;
       stream_segment segment;
       ring_frame frame;
       setting_t illegal[4];
+      setting_t long_pulse;
 
       // TAP identification and bypass
       tap_reset_state();
@@ -1438,7 +1528,9 @@ package eps_tb_pkg;
       active_cycle = cycle;
       wait_stopped();
       run_for(2 * START_LATENCY);
-      void'(close_stop(segment, "stop for BIST"));
+      stop_cycle = close_stop(segment, "stop for BIST");
+      march_start = stopped_cycle(segment, stop_cycle);
+      note($sformatf("engine stopped for BIST at cycle %0d", march_start));
       start_ignored("BIST is active");
       ring_write(REG_KERNEL_ADDR, 32'd3);
       ring_write(REG_KERNEL_LOW, 32'h0);
@@ -1455,6 +1547,7 @@ package eps_tb_pkg;
       tap_instruction(IR_MBIST_RUN);
       tap_dr(1, 64'h1, out);
       note("set kernel valid and MBIST_RUN during the BIST run");
+      expect_bist_window(march_start, march_start, '0, "BIST after a stop at full rate");
       wait_bist_done(200);
 
       // one operation per cycle, ten per word, over four backgrounds
@@ -1499,6 +1592,49 @@ package eps_tb_pkg;
       ignored_starts = 0;
       expect_register(REG_START_IGNORED, 32'h0, "ignored starts after a write");
       expect_error(32'h0, "no error");
+
+      // MBIST_RUN in a long pulse, whose falling edge reads the kernel while the engine stops
+      long_pulse = make_setting(q(4000.0), q(8.0), q(3800.0), 3000, 9000, 0, 0);
+      fall_cycle = (longint'(long_pulse.delay) + longint'(long_pulse.width)) / (LANES * Q);
+      tap_instruction(IR_MBIST_RUN);
+      load_kernel(0, 64);
+      configure(long_pulse);
+      start_run("long pulse before BIST");
+      run_for(40);
+      request_cycle = cycle;
+      tap_dr(1, 64'h1, out);
+      segment = open_stop(request_cycle, "long pulse, stopped by BIST");
+      note("MBIST_RUN in a long pulse");
+      wait_status((32'h1 << BIST_ACTIVE) | (32'h1 << STOPPING), (32'h1 << BIST_ACTIVE) | (32'h1 << STOPPING), 10,
+                  "stopping for BIST");
+      if (cycle - segment.origin + START_LATENCY + 16 > fall_cycle)
+        fail($sformatf("bench error: the engine was seen stopping at run cycle %0d, too close to the fall at run cycle %0d",
+                       cycle - segment.origin + START_LATENCY, fall_cycle));
+      start_ignored("the engine stops for BIST");
+      wait_stopped();
+      latest_start = cycle;
+      wait_status((32'h1 << BIST_ACTIVE) | (32'h1 << KERNEL_VALID) | (32'h1 << RUNNING), 32'h1 << BIST_ACTIVE, 1,
+                  "BIST active once the engine has stopped");
+      run_for(2 * START_LATENCY);
+      stop_cycle = close_stop(segment, "stop for BIST in a long pulse");
+      if (!sample_state(long_pulse, stop_cycle * LANES, -1).naive)
+        fail($sformatf("stop for BIST at run cycle %0d did not land inside the pulse", stop_cycle));
+
+      // The output cannot show where a stop in one long pulse landed. The
+      // March is therefore bounded from a stop in the run cycle that the
+      // engine held at Update-DR to the STATUS read that showed it stopped.
+      march_start = stopped_cycle(segment, dr_update_cycle + START_LATENCY - segment.origin);
+      note($sformatf("engine stopped for BIST between cycles %0d and %0d", march_start, latest_start));
+      expect_bist_window(march_start, latest_start, '0, "BIST after a stop in a long pulse");
+
+      // stuck cells
+      // A fail flag that toggled instead of holding would show on one of the
+      // first two runs, whose last faulty reads are one cycle apart.
+      bist_with_fault('1, 8'h5A, 2, 1'b0, "BIST with a stuck cell in every SRAM");
+      bist_with_fault('1, 8'hA5, 2, 1'b0, "BIST with a stuck cell at an odd word");
+      bist_with_fault(16'h1842, 8'h3C, 45, 1'b1, "BIST with one faulty SRAM in each partition");
+      expect_ignored_count("starts while the engine stopped for BIST");
+      expect_error(32'h0, "no error after the BIST runs");
     endtask
 
     task test_reload();
