@@ -133,10 +133,16 @@ from = ["u_mbist.pass", "u_mbist.fail"]
 reason = "the result bits are stable while done is high and are copied in the TAP domain only after done has passed its synchronizer"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps in scan flops and stitches eight chains, so scan_out is tied low in the RTL"
+reason = "the layout swaps in scan flops and stitches eight chains, so scan_out is tied low in the RTL, and each partition's scan inputs, which it reads only in scan shift, take the chain from the top's flops in place of the scan_in ports"
+
+# Lockup latches between the ring clock and core clock segments of each chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain shifts its ring_clk flops ahead of its clk flops, and a latch open on the low phase of ring_clk holds the last ring bit for the first clk flop"
 
 # Supply taps
 # Five taps per rail, three on the north edge and two on the east edge, each on
