@@ -402,6 +402,37 @@ through five taps per rail in all, on the north and east edges, and these
 taps are the sources of the IR analysis. The southwest corner, which holds
 the DAC bank and the clock root, is the farthest from every tap.
 
+The top's TopMetal1 straps are 12 um wide at a pitch of 50.4 um over its own
+rows, and its TopMetal2 straps 14 um wide at a pitch of 83.16 um across the
+whole die. The TopMetal2 straps are centred at 37.8 + 41.58 k um, VSS for
+even k and VDD for odd k. The two rows of partitions lie 582.12 um apart,
+seven pitches, so both rows see the straps at the same heights, and each
+partition fills TopMetal2 in the lanes between them to meet the layer's
+density floor of 25% at its own level. The taps lie on straps of their
+rail:
+
+.. list-table:: Supply taps, top coordinates
+   :header-rows: 1
+
+   * - Rail
+     - North edge, x (um)
+     - North edge, y (um)
+     - East edge, x (um)
+     - East edge, y (um)
+   * - ``VDD``
+     - 593.0, 1780.0, 2967.0
+     - 1742.58
+     - 3555.0
+     - 578.34, 1160.46
+   * - ``VSS``
+     - 593.0, 1780.0, 2967.0
+     - 1701.0
+     - 3555.0
+     - 619.92, 1202.04
+
+The grid was sized on the drop at the partitions' own power, 38.0 mW each
+(``runs/riomar_eps-grid-01.rst``).
+
 Scan shift and capture switch far more of a design than functional
 operation does. Power Aware Shift and Capture ATPG Methodology for Low Power
 Designs reports test power well above functional power (section I,
