@@ -60,36 +60,12 @@ module mbist_tb;
     .scan_out(bus.scan_out)
   );
 
+  `include "clock.svh"
+
   // Run the clocks at their nominal periods with unrelated phases
-  initial begin
-    #0.37;
-    forever begin
-      bus.clk = 1'b1;
-      #3.75;
-      bus.clk = 1'b0;
-      #3.75;
-    end
-  end
-
-  initial begin
-    #1.93;
-    forever begin
-      bus.ring_clk = 1'b1;
-      #20.0;
-      bus.ring_clk = 1'b0;
-      #20.0;
-    end
-  end
-
-  initial begin
-    #3.11;
-    forever begin
-      bus.tck = 1'b1;
-      #25.0;
-      bus.tck = 1'b0;
-      #25.0;
-    end
-  end
+  initial run_clock(bus.clk, 0.37, 3.75);
+  initial run_clock(bus.ring_clk, 1.93, 20.0);
+  initial run_clock(bus.tck, 3.11, 25.0);
 
   // Give up well after the 10,240 cycles of the March test
   initial begin
