@@ -119,6 +119,24 @@ area, and the die area where a run reached GDS.
      - 
      - 0 (trial grid)
      - 
+   * - ``riomar_eps-grid-01``
+     - top
+     - filled GDS, grid trials
+     - +0.576 flow
+     - 0
+     - +0.072 flow
+     - 2 tracks, 2 edges
+     - 0 router
+     - 6,342,497 die
+   * - ``eps_part-signoff-03``
+     - partition
+     - sign-off, PASS
+     - +0.801
+     - 0
+     - +0.061
+     - 1 track, 1 edge
+     - 0
+     - 876,573 die
 
 ``signoff.csv`` holds the figures of the partition's last whole sign-off
 run (``signoff run signoff/eps_part.toml --record``).
