@@ -47,8 +47,8 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Start strobe and DAC bus keep their budgets in shift mode, the DAC bus
-# counted from the clock pin as in the other modes
+# Start strobe and DAC bus keep their budgets in shift mode, against the mean
+# register clock
 [[timing.port]]
 name = "start"
 modes = ["shift"]
@@ -58,7 +58,6 @@ input_ns = [0.0, 4.1]
 name = "dac_data*"
 modes = ["shift"]
 output_ns = [0.0, 2.7]
-against = "pin"
 
 # Scan chains at half the shift period, and a nominal 1 ns at core speed
 [[timing.port]]
