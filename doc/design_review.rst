@@ -100,9 +100,9 @@ record or script that covers them.
      - ``tdo`` stays on the falling edge as IEEE 1149.1 requires, and its
        half-period output delay is counted from that edge
        (``-clock_fall``), with the reason beside the constraint.
-     - Sign-off timing of ``tdo`` in every mode and corner. The early
-       sign-off of the top reads the budget from the falling edge; the
-       top's whole sign-off run has not finished yet.
+     - Sign-off timing of ``tdo`` in every mode and corner: output setup
+       +23.25 ns and output hold +1.19 ns at the slow corner, +24.23 ns
+       and +0.39 ns at the fast one (``runs/riomar_eps-signoff-01.rst``).
    * - R8
      - In scan shift every SRAM control flop shifts random data while the
        SRAM clocks run, so A_BIST_EN toggles next to operations on both
@@ -136,10 +136,12 @@ record or script that covers them.
      - Top registers are balanced against the partition register arrival
        taken from the partition timing views.
      - Flat skew and insertion script over both levels, and flat hold
-       (``make clock-tree``, ``make flat-timing``). On the routed top with
-       the partitions' views the flow measures 2.45 to 3.14 ns and 0.65 ns
-       skew at slow (``runs/riomar_eps-route-01.rst``); the flat scripts
-       wait for the top's whole sign-off run.
+       (``make clock-tree``, ``make flat-timing``). Flat over 9,107 clock
+       pins the insertion is 3.161 ns and the skew 0.354 ns at the slow
+       corner, 1.402 ns and 0.178 ns at the fast one, and no register path
+       misses hold. The DAC bus misses hold by 37 ps in scan shift at the
+       fast corner against the flat mean register clock, which stays open
+       (``runs/riomar_eps-signoff-01.rst``).
    * - R11
      - Spares placed only in logic regions left decap-only rows of the
        south strip up to 1,200 um from a spare group, against the 150 um

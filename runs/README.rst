@@ -137,6 +137,15 @@ area, and the die area where a run reached GDS.
      - 1 track, 1 edge
      - 0
      - 876,573 die
+   * - ``riomar_eps-signoff-01``
+     - top
+     - sign-off, PASS
+     - +0.512
+     - 0
+     - +0.067
+     - 2 tracks, 1 edge
+     - 0
+     - 6,342,497 die
 
-``signoff.csv`` holds the figures of the partition's last whole sign-off
-run (``signoff run signoff/eps_part.toml --record``).
+``signoff.csv`` holds the figures of each level's last whole sign-off run
+with ``--record``.
