@@ -146,6 +146,15 @@ area, and the die area where a run reached GDS.
      - 2 tracks, 1 edge
      - 0
      - 6,342,497 die
+   * - ``riomar_eps-signoff-02``
+     - top
+     - sign-off, PASS, checks pass
+     - +0.250
+     - 0
+     - +0.067
+     - 2 tracks, 1 edge
+     - 0
+     - 6,342,497 die
 
 ``signoff.csv`` holds the figures of each level's last whole sign-off run
 with ``--record``.

@@ -1,6 +1,15 @@
 DAC bus hold in scan shift
 ==========================
 
+The top was rebuilt with the fix below and signed off with
+``signoff run signoff/riomar_eps.toml -j 12 --record`` (layout of commit
+``19c8a0c``), which took 26 minutes and ended::
+
+    SIGNOFF PASS riomar_eps: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``make checks`` on the same layout then ended ``checks: all 8 checks
+passed``.
+
 The project's flat timing check of ``riomar_eps-signoff-01`` found the DAC
 bus 37 ps short of hold in scan shift at the fast corner, on about 150 of
 its 224 bits::
