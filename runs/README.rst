@@ -155,6 +155,15 @@ area, and the die area where a run reached GDS.
      - 2 tracks, 1 edge
      - 0
      - 6,342,497 die
+   * - ``signoff-clean-01``
+     - both
+     - ``make signoff`` from an empty build folder, PASS
+     - +0.250
+     - 0
+     - +0.061 flat
+     - 2 tracks, 1 edge
+     - 0
+     - 6,342,497 die
 
 ``signoff.csv`` holds the figures of each level's last whole sign-off run
 with ``--record``.
