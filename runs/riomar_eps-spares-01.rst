@@ -4,8 +4,9 @@ Top level spare cells
 .. image:: riomar_eps-spares-01.png
    :width: 640
 
-Spare groups are added to the placed top by
-``flow/riomar_eps/spare_cells.tcl``, after detailed placement and before
+Spare groups are added to the placed top by the top's own spare script of
+that run, since merged into ``flow/common/spare_cells.tcl`` with the
+partition's, after detailed placement and before
 the clock tree. Each group holds two NAND2, two NOR2, two inverters, a
 two-input multiplexer and one ``sg13g2_dfrbpq_1``, with four tie cells. The
 gate inputs are tied low, the flop's D low and its reset high. The gates,
