@@ -15,13 +15,7 @@ source constraints/riomar_eps_ports.sdc
 # The serializer sits beside the clock pin's corner and is clocked from that
 # pin, so the output bank's own clock latency belongs to the 7.5 ns cycle.
 set_output_delay -clock clk -max 2.7 [get_ports dac_data*]
-
-# Hold the DAC bus for scan shift
-# In shift the bus is budgeted against the mean register clock. Flat, the
-# partitions' registers put that mean at 1.37 ns at the fast corner, later
-# than the flow can see through their timing views, so the bus is held to
-# that arrival here in place of the pin's 0 ns.
-set_output_delay -clock clk -min -1.37 [get_ports dac_data*]
+set_output_delay -clock clk -min 0.0 [get_ports dac_data*]
 
 # Give the scan ports the nominal 1 ns of the function mode
 set_input_delay {*}[at_mean_arrival clk] -max 1.0 [get_ports scan_in*]

@@ -13,11 +13,11 @@ source constraints/riomar_eps_margins.sdc
 source constraints/riomar_eps_boundary.sdc
 source constraints/riomar_eps_ports.sdc
 
-# Budget the DAC bus against the mean register clock
-# The serializer does not sample during shift, so the bus keeps its 2.7 ns
-# only as a bound on the output bank.
-set_output_delay {*}[at_mean_arrival clk] -max 2.7 [get_ports dac_data*]
-set_output_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports dac_data*]
+# Count the DAC budget from the clock pin
+# The serializer takes the same divided clock in every mode, so the bus is
+# counted from the pin in shift too.
+set_output_delay -clock clk -max 2.7 [get_ports dac_data*]
+set_output_delay -clock clk -min 0.0 [get_ports dac_data*]
 
 # Budget the scan ports
 # The tester drives scan_in and strobes scan_out at mid-cycle of the 40 ns

@@ -28,3 +28,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline at RTL freeze: 1610.4 x 544.32 um, 52% of the area that the SRAMs
+# and their halos leave free
+[[goal]]
+figure = "die_area_um2"
+max = 876600

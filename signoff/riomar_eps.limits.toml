@@ -43,10 +43,11 @@ modes = ["func", "shift", "bist"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.22]
 
-# DAC bus: the serializer is beside the clock pin's corner, so the budget counts from the pin
+# DAC bus: the serializer is beside the clock pin's corner and takes the same
+# divided clock, so the budget counts from the pin in every mode
 [[timing.port]]
 name = "dac_data*"
-modes = ["func", "bist"]
+modes = ["func", "shift", "bist"]
 output_ns = [0.0, 2.7]
 against = "pin"
 
@@ -96,3 +97,9 @@ min = 16.0
 [[goal]]
 figure = "bench_start_latency_cycles"
 max = 15
+
+# Outline at RTL freeze: 3561.6 x 1780.8 um, four partitions at 52% of their
+# free area, the centre column, the channels and the 2:1 rule
+[[goal]]
+figure = "die_area_um2"
+max = 6342500

@@ -47,17 +47,11 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Start strobe and DAC bus keep their budgets in shift mode, against the mean
-# register clock
+# Start strobe keeps its budget in shift mode, against the mean register clock
 [[timing.port]]
 name = "start"
 modes = ["shift"]
 input_ns = [0.0, 4.1]
-
-[[timing.port]]
-name = "dac_data*"
-modes = ["shift"]
-output_ns = [0.0, 2.7]
 
 # Scan chains at half the shift period, and a nominal 1 ns at core speed
 [[timing.port]]
