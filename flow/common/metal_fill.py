@@ -218,5 +218,8 @@ for name, rule in settings["layers"].items():
     if "max_density" in rule and area / die_area > rule["max_density"]:
         fail(f"{name} passes its greatest density of {100 * rule['max_density']:.0f}%")
 
-layout.write(output)
+# Write zero timestamps, so that a rebuild gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output, options)
 print(f"metal fill: wrote {output}")

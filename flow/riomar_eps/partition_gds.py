@@ -27,5 +27,8 @@ if emptied == 0:
     print("partition gds: no kit cell found in the partition")
     sys.exit(1)
 
-layout.write(output)
+# Write zero timestamps, so that a rebuild gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output, options)
 print(f"partition gds: {emptied} kit cells emptied, wrote {output}")
