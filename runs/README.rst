@@ -164,6 +164,15 @@ area, and the die area where a run reached GDS.
      - 2 tracks, 1 edge
      - 0
      - 6,342,497 die
+   * - ``build-path-01``
+     - both
+     - placement, in four folders on 4 threads
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 14,758 and 7,463 cells, every netlist and DEF equal
 
 ``signoff.csv`` holds the figures of each level's last whole sign-off run
 with ``--record``.
