@@ -58,7 +58,8 @@ signoff:
 CI := build/ci
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= $(THREADS)
-CI_TOP_VIEWS := $(TOP)/part_views
+CI_TOP := $(CI)/riomar_eps
+CI_TOP_VIEWS := $(CI_TOP)/part_views
 CI_TOP_BUILD := $(CI)/top_build
 
 .PHONY: ci ci-function ci-floorplan ci-early-eps_part ci-early-riomar_eps
@@ -81,11 +82,11 @@ ci-early-eps_part: place-eps_part
 
 ci-early-riomar_eps: | build/.made
 	@mkdir -p $(CI)
-	$(MAKE) --no-print-directory TOP_PART_VIEWS=$(CI_TOP_VIEWS) synth-riomar_eps views-riomar_eps
+	$(MAKE) --no-print-directory TOP=$(CI_TOP) TOP_PART_VIEWS=$(CI_TOP_VIEWS) synth-riomar_eps views-riomar_eps
 	@mkdir -p $(CI_TOP_BUILD)/eps_part $(CI_TOP_BUILD)/riomar_eps
 	ln -sfn $(abspath $(CI_TOP_VIEWS)) $(CI_TOP_BUILD)/eps_part/views
-	ln -sf $(abspath $(TOP)/synth.v) $(CI_TOP_BUILD)/riomar_eps/synth.v
-	signoff run signoff/riomar_eps.toml -D build=$(CI_TOP_BUILD) --early $(TOP)/synth.v -j $(CI_JOBS) \
+	ln -sf $(abspath $(CI_TOP)/synth.v) $(CI_TOP_BUILD)/riomar_eps/synth.v
+	signoff run signoff/riomar_eps.toml -D build=$(CI_TOP_BUILD) --early $(CI_TOP)/synth.v -j $(CI_JOBS) \
 	  --out $(CI)/early-riomar_eps
 
 include checks/checks.mk
