@@ -90,3 +90,4 @@ ci-early-riomar_eps: | build/.made
 	  --out $(CI)/early-riomar_eps
 
 include checks/checks.mk
+include flow/handoff/rules.mk

@@ -173,6 +173,15 @@ area, and the die area where a run reached GDS.
      - not routed
      - not run
      - 14,758 and 7,463 cells, every netlist and DEF equal
+   * - ``handoff-01``
+     - both
+     - hand-off views of the signed-off layouts
+     - +0.247 from views (top, slow)
+     - not timed
+     - +0.082 from views (partition, fast)
+     - not routed
+     - not run
+     - views only
 
 ``signoff.csv`` holds the figures of each level's last whole sign-off run
 with ``--record``.
