@@ -67,7 +67,8 @@ record or script that covers them.
        side is in reset the receiver's reference follows the sender and
        the sender refuses requests. Reset values form a legal setting.
      - ``test=resets`` (each reset alone in mid-traffic, an access in the
-       first cycle after each reset). Passes.
+       first cycle after each reset, and a lone ``trst_n`` and a lone
+       ``rst_n`` after a whole BIST run, ``runs/faults-01.rst``). Passes.
    * - R5
      - With MBIST_RUN at full rate, lanes drove A_MEN in the cycle before
        A_BIST_EN rose, which the SRAM datasheet forbids, and after BIST the

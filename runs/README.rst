@@ -182,6 +182,15 @@ area, and the die area where a run reached GDS.
      - not routed
      - not run
      - views only
+   * - ``faults-01``
+     - both
+     - planted design faults, 6 of 6 caught
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - sources only
 
 ``signoff.csv`` holds the figures of each level's last whole sign-off run
 with ``--record``.

@@ -118,3 +118,14 @@ sources.VSS = [
   ["TopMetal1", 1579.8, 170.0],
   ["TopMetal1", 1579.8, 340.0],
 ]
+
+# Faults of this design
+# The kernel phase must be the time since the edge, not the time to the next sample
+[[fault]]
+patch = "tests/cases/faults/phase_to_edge.patch"
+fails = "bench"
+
+# An edge exactly on a sample instant belongs to that sample
+[[fault]]
+patch = "tests/cases/faults/edge_instant_owner.patch"
+fails = "bench"

@@ -183,3 +183,28 @@ reason = "a commit reaches the core only after the previous kernel write has bee
 module = "eps_cfg_xfer"
 text = ["assign ignored_total = ignored_pending == 16'hFFFF ? ignored_pending"]
 reason = "the core passes its count of ignored starts on within a few ring_clk cycles, so it never holds 65535 of them"
+
+# Faults of this design
+# Spill that wraps past lane 15 must return to lanes 0 to 4 of the next cycle
+[[fault]]
+patch = "tests/cases/faults/overlap_wrapped_lane.patch"
+fails = "bench"
+
+# Each partition must get its own index, which sets its lanes' reset phases and arming
+[[fault]]
+patch = "tests/cases/faults/part_index_swap.patch"
+fails = "bench"
+
+# A lone TAP or core reset after a BIST run must not start another run
+[[fault]]
+patch = "tests/cases/faults/tap_reset_request.patch"
+fails = "bench"
+
+# The run toggle must pass a two-flop synchronizer before the core uses it.
+# Crossings are judged on the netlist, so the build resynthesizes the patched
+# RTL and puts its netlist in place of the final DEF, with no layout.
+[[fault]]
+patch = "tests/cases/faults/run_toggle_unsynced.patch"
+build = "make --no-print-directory THREADS=1 netlist-def-riomar_eps NETLIST_DEF=build/riomar_eps/final.def"
+needs = ["build/eps_part/views/eps_part_slow.lib", "build/eps_part/views/eps_part.lef"]
+fails = "crossings:synchroniser/u_tap.run_toggle"

@@ -1898,6 +1898,14 @@ package eps_tb_pkg;
       wait_bist_done(200);
       wait_status((32'h1 << BIST_ACTIVE) | (32'h1 << KERNEL_VALID), 32'h0, 10, "BIST over");
 
+      // A lone TAP reset must create no request after a whole run either,
+      // not only right after MBIST_RUN as above
+      tap_instruction(IR_MBIST_RUN);
+      tap_dr(1, 64'h1, out);
+      note("MBIST_RUN ahead of a lone TAP reset");
+      wait_bist_done(200);
+      wait_status((32'h1 << BIST_ACTIVE) | (32'h1 << KERNEL_VALID), 32'h0, 10, "BIST over before the lone TAP reset");
+
       // TMS on the first two edges after the TAP reset is ignored
       load_kernel(0, 64);
       @(negedge vif.tck);
@@ -1930,6 +1938,19 @@ package eps_tb_pkg;
       start_run("kernel kept after the TAP reset");
       run_for(30);
       stop_run(stop_cycle);
+
+      // core reset alone after a whole run
+      tap_instruction(IR_MBIST_RUN);
+      tap_dr(1, 64'h1, out);
+      note("MBIST_RUN ahead of a lone core reset");
+      wait_bist_done(200);
+      wait_status((32'h1 << BIST_ACTIVE) | (32'h1 << KERNEL_VALID), 32'h0, 10, "BIST over before the lone core reset");
+      core_reset(1'b0, 8'd2);
+      run_for(2000);
+      wait_status(32'h1 << BIST_ACTIVE, 32'h0, 1, "no BIST run after the core reset");
+      read_bist_status(bist_status);
+      if (bist_status !== 18'h0) fail($sformatf("MBIST_STATUS %05h after the core reset, expected no result", bist_status));
+      note("no BIST run after the lone core reset");
       expect_ignored_count("ignored starts");
       expect_error(32'h0, "no error");
     endtask

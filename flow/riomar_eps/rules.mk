@@ -73,6 +73,22 @@ $(TOP)/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_PART_VIEWS)/eps_part_slow.lib tools/
 	$(call synthesize,riomar_eps,$(abspath $@),$(abspath $(TOP)/synth_reports),$(abspath $(TOP_SDC)),$(abspath $(TOP_RTL)),$(TOP_LIBERTY),$(PLATFORM_DIR)/lef/sg13g2_tech.lef) \
 	  2>&1 | tee $(TOP)/synth.log
 
+# Synthesize the RTL as it stands and write the netlist as a DEF, with no
+# layout, for the checks that read only the netlist (a planted crossing fault).
+# The output goes to NETLIST_DEF, beside the layout unless the fault names
+# final.def in its own copy of the build.
+NETLIST_DEF ?= $(TOP)/netlist/riomar_eps.def
+
+.PHONY: netlist-def-riomar_eps
+netlist-def-riomar_eps: | build/.made
+	@mkdir -p $(TOP)/netlist $(dir $(NETLIST_DEF))
+	@echo "netlist: riomar_eps"
+	$(call synthesize,riomar_eps,$(abspath $(TOP)/netlist/synth.v),$(abspath $(TOP)/netlist/synth_reports),$(abspath $(TOP_SDC)),$(abspath $(TOP_RTL)),$(TOP_LIBERTY),$(PLATFORM_DIR)/lef/sg13g2_tech.lef) \
+	  > $(TOP)/netlist/synth.log 2>&1
+	DEF_LEFS="$(TOP_LEFS)" DEF_NETLIST=$(TOP)/netlist/synth.v DEF_TOP=riomar_eps DEF_OUT=$(NETLIST_DEF) \
+	  $(PNR_EXE) -threads $(THREADS) -no_init -exit flow/common/netlist_def.tcl > $(TOP)/netlist/def.log 2>&1
+	test -s $(NETLIST_DEF)
+
 # Hand the netlist to the flow as its synthesis result
 $(TOP_RESULTS)/1_synth.odb: $(TOP)/synth.v $(TOP_VIEWS)
 	@mkdir -p $(TOP_RESULTS)
