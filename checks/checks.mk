@@ -4,7 +4,7 @@ include $(TOOLS_DIR)sim.mk
 include $(TOOLS_DIR)timer.mk
 
 CHECKS ?= build/checks
-CHECK_TARGETS := scan-shift reset-x mbist-final flat-timing clock-tree decap utilization power
+CHECK_TARGETS := scan-shift reset-x mbist-final flat-timing clock-tree decap utilization power overlap coupling
 
 # Remake every check on each request
 # No check lists a file of the flow as a prerequisite, so that a check never
@@ -162,10 +162,11 @@ flat-inputs:
 	$(call need,flat $(FLAT_LEVEL),$(FLAT_INPUTS))
 
 # Run a flat session for the stem MODE_CORNER: $(call flat_session,script)
-flat_session = FLAT_LIBERTY="$(call check_liberty,$(flat_corner))" FLAT_NETLISTS="$(FLAT_NETLISTS)" \
+flat_environment = FLAT_LIBERTY="$(call check_liberty,$(flat_corner))" FLAT_NETLISTS="$(FLAT_NETLISTS)" \
   FLAT_TOP=$(FLAT_LEVEL) FLAT_TOP_SPEF=$(call check_spef,$(FLAT_SIGNOFF),$(flat_corner)) FLAT_BLOCKS="$(FLAT_BLOCKS)" \
   FLAT_BLOCK_SPEF=$(call check_spef,$(FLAT_BLOCK_SIGNOFF),$(flat_corner)) FLAT_SDC=$(call flat_sdc,$(flat_mode)) \
-  FLAT_MODE=$(flat_mode) FLAT_CORNER=$(flat_corner) FLAT_REPORT=$(@:.sum=.rpt) FLAT_SUMMARY=$@ \
+  FLAT_MODE=$(flat_mode) FLAT_CORNER=$(flat_corner)
+flat_session = $(flat_environment) FLAT_REPORT=$(@:.sum=.rpt) FLAT_SUMMARY=$@ \
   $(call timer_session,$(1)) 2>&1 | tee $(@:.sum=.log)
 
 FLAT_TIMING := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/timing_$(mode)_$(corner).sum))
@@ -212,6 +213,83 @@ decap-eps_part decap-riomar_eps: decap-%:
 	  $(call timer_session,checks/decap.tcl) 2>&1 | tee $(CHECKS)/$*/decap.log; \
 	  $(call judge,decap $*,$(CHECKS)/$*/decap.log,decap: PASS,$(CHECKS)/$*/decap.verdict)
 	@cat $(CHECKS)/$*/decap.verdict
+
+# Top wires over and beside the partitions
+#
+# No top signal wire may cross a partition outline except where it ends on a
+# pin of the partition. Every top shape within OVERLAP_DISTANCE of an outline
+# is listed with its run along the edge, for the coupling bound below.
+OVERLAP_DISTANCE ?= 2.0
+OVERLAP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PART_VIEWS)/eps_part.lef
+OVERLAP_EDGES = $(CHECKS)/riomar_eps/overlap_edges.tsv
+
+overlap:
+	$(call need,overlap riomar_eps,$(CHECK_TOP_DEF) $(OVERLAP_LEFS))
+	@mkdir -p $(CHECKS)/riomar_eps
+	@echo "overlap riomar_eps: top wires over and beside the partitions of $(CHECK_TOP_DEF)"
+	@OVERLAP_LEFS="$(OVERLAP_LEFS)" OVERLAP_DEF=$(CHECK_TOP_DEF) OVERLAP_MASTER=eps_part \
+	  OVERLAP_DISTANCE=$(OVERLAP_DISTANCE) OVERLAP_REPORT=$(CHECKS)/riomar_eps/overlap.rpt OVERLAP_EDGES=$(OVERLAP_EDGES) \
+	  $(call timer_session,checks/partition_overlap.tcl) 2>&1 | tee $(CHECKS)/riomar_eps/overlap.log; \
+	  $(call judge,overlap riomar_eps,$(CHECKS)/riomar_eps/overlap.log,overlap: PASS,$(CHECKS)/riomar_eps/overlap.verdict)
+	@cat $(CHECKS)/riomar_eps/overlap.verdict
+
+# Coupling between the levels on the worst flat paths
+#
+# The flat sessions give each level its own parasitics, so no wire of one
+# level sees the other's. The worst paths of each mode and corner are timed
+# again with each net's capacitance raised by what the other level could add
+# at most: the top's TopMetal2 straps and the partition's TopMetal2 fill over
+# the partition's wires, and top wires beside the partition's edges. Only the
+# side of a path that the extra capacitance slows is raised, and every path
+# must keep a slack of at least zero.
+COUPLING := $(CHECKS)/coupling
+COUPLING_COUNT ?= 4
+COUPLING_CHECK_slow := max
+COUPLING_CHECK_fast := min
+COUPLING_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+COUPLING_TECH := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech
+COUPLING_STACK ?= $(COUPLING_TECH)/parasitics/itf/sg13g2_typ.itf
+COUPLING_RULES ?= $(COUPLING_TECH)/librelane/openrcx/IHP_rcx_patterns.rules
+COUPLING_BLOCK_DEF ?= $(CHECK_PART_DEF)
+COUPLING_PLANS := $(foreach run,$(COUPLING_RUNS),$(COUPLING)/plan_$(run).tsv)
+COUPLING_SLACKS := $(foreach run,$(COUPLING_RUNS),$(COUPLING)/slack_$(run).txt)
+
+$(COUPLING)/paths_%.tsv: flat-inputs
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "coupling: worst $(COUPLING_CHECK_$(flat_corner)) paths, $(flat_mode) mode at the $(flat_corner) corner"
+	@$(flat_environment) COUPLING_CHECK=$(COUPLING_CHECK_$(flat_corner)) COUPLING_COUNT=$(COUPLING_COUNT) \
+	  COUPLING_PATHS=$@ $(call timer_session,checks/coupling_paths.tcl) 2>&1 | tee $(@:.tsv=.log)
+
+$(COUPLING)/block_nets.txt: $(foreach run,$(COUPLING_RUNS),$(COUPLING)/paths_$(run).tsv)
+	@python3 checks/coupling_bound.py nets --blocks "$(FLAT_BLOCKS)" --out $@ $^
+
+$(COUPLING)/block_shapes.tsv: $(COUPLING)/block_nets.txt
+	$(call need,coupling,$(COUPLING_BLOCK_DEF) $(PART_LEFS))
+	@echo "coupling: shapes of those nets in $(COUPLING_BLOCK_DEF)"
+	@SHAPES_LEFS="$(PART_LEFS)" SHAPES_DEF=$(COUPLING_BLOCK_DEF) SHAPES_NETS=$< SHAPES_OUT=$@ \
+	  $(call timer_session,checks/net_shapes.tcl) 2>&1 | tee $(@:.tsv=.log)
+	@test -s $@
+
+$(COUPLING)/plan_%.tsv: $(COUPLING)/paths_%.tsv $(COUPLING)/block_shapes.tsv | overlap
+	$(call need,coupling,$(COUPLING_STACK) $(COUPLING_RULES) $(CHECK_TOP_DEF) $(OVERLAP_EDGES))
+	@echo "coupling: bound of each path, $(flat_mode) mode at the $(flat_corner) corner"
+	@python3 checks/coupling_bound.py prepare --stack $(COUPLING_STACK) --ceiling TopMetal2 --rules $(COUPLING_RULES) \
+	  --top-def $(CHECK_TOP_DEF) --master eps_part --shapes $(COUPLING)/block_shapes.tsv --edges $(OVERLAP_EDGES) \
+	  --distance $(OVERLAP_DISTANCE) --paths $< --top-spef $(call check_spef,$(FLAT_SIGNOFF),$(flat_corner)) \
+	  --block-spef $(call check_spef,$(FLAT_BLOCK_SIGNOFF),$(flat_corner)) --blocks "$(FLAT_BLOCKS)" \
+	  --out $(COUPLING)/$* --plan $@ --details $(COUPLING)/details_$*.tsv 2>&1 | tee $(@:.tsv=.log)
+
+$(COUPLING)/slack_%.txt: $(COUPLING)/plan_%.tsv
+	@echo "coupling: timing the paths with their bound, $(flat_mode) mode at the $(flat_corner) corner"
+	@$(flat_environment) COUPLING_PLAN=$< COUPLING_SLACKS=$@ $(call timer_session,checks/coupling_rerun.tcl) 2>&1 \
+	  | tee $(@:.txt=.log)
+
+coupling: $(COUPLING_SLACKS)
+	@python3 checks/coupling_bound.py report --runs $(COUPLING_RUNS) --plans $(COUPLING_PLANS) --slacks $^ \
+	  --out $(COUPLING)/bound.rpt 2>&1 | tee $(COUPLING)/bound.log; \
+	  $(call judge,coupling,$(COUPLING)/bound.log,coupling: PASS,$(COUPLING)/bound.verdict)
+	@cat $(COUPLING)/bound.verdict
 
 # Partition utilization at the floorplan, by the floorplan check on the final layout
 UTILIZATION_FLOORPLAN ?= $(PART_RESULTS)/2_floorplan.odb.def
@@ -321,7 +399,7 @@ power-riomar_eps: $(POWER)/riomar_eps_full_rate.sum $(POWER)/riomar_eps_scan_shi
 # fails with the expected words.
 FAULTS := $(CHECKS)/faults
 FAULT_TARGETS := fault-scan-shift fault-reset-x fault-mbist-final fault-flat-timing fault-clock-tree fault-decap \
-  fault-utilization fault-power
+  fault-utilization fault-power fault-overlap fault-coupling
 PLANT = python3 checks/plant_fault.py
 
 .PHONY: checks-faults $(FAULT_TARGETS)
@@ -386,3 +464,15 @@ fault-power:
 	@mkdir -p $(FAULTS)
 	@echo "fault: power of eps_part read at the top's scope"
 	@$(call expect_failure,$@,power-eps_part POWER_SCOPE_eps_part=,power eps_part: FAIL)
+
+# Route a TopMetal2 wire of a top net across u_part2, where the abstract leaves that layer open
+fault-overlap:
+	@mkdir -p $(FAULTS)
+	@$(PLANT) add-wire --layer TopMetal2 --start 700,1400 --end 900,1400 $(CHECK_TOP_DEF) $(FAULTS)/wire_over_partition.def
+	@$(call expect_failure,$@,overlap CHECK_TOP_DEF=$(FAULTS)/wire_over_partition.def,overlap: FAIL)
+
+# Give the stack's oxide ten times its permittivity, which no path's slack covers
+fault-coupling:
+	@mkdir -p $(FAULTS)
+	@$(PLANT) permittivity --value 41 $(COUPLING_STACK) $(FAULTS)/dense_oxide.itf
+	@$(call expect_failure,$@,coupling COUPLING_STACK=$(FAULTS)/dense_oxide.itf,coupling: FAIL)

@@ -105,6 +105,31 @@ def remove_component(arguments):
     print(f"fault: {found.group(1)} ({found.group(2)}) removed")
 
 
+def add_wire(arguments):
+    text = read(arguments.input)
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    unit = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    found = re.search(r"\n    - (\S+) [^;]*?\+ ROUTED [^;]*?( ;)", text[start:end])
+    if not found:
+        sys.exit(f"fault: {arguments.input} has no routed net")
+    x0, y0 = (round(float(value) * unit) for value in arguments.start.split(","))
+    x1, y1 = (round(float(value) * unit) for value in arguments.end.split(","))
+    wire = f"\n      NEW {arguments.layer} ( {x0} {y0} ) ( {x1} {y1} )"
+    cut = start + found.start(2)
+    write(arguments.output, text[:cut] + wire + text[cut:])
+    print(f"fault: {arguments.layer} wire of {found.group(1)} from ({arguments.start}) to ({arguments.end}) um")
+
+
+def permittivity(arguments):
+    text = read(arguments.input)
+    changed, count = re.subn(r"^(\s*DIELECTRIC\s+\w+\s*\{[^}]*\bER=)[\d.]+", r"\g<1>" + arguments.value, text, flags=re.M)
+    if count == 0:
+        sys.exit(f"fault: {arguments.input} has no dielectric")
+    write(arguments.output, changed)
+    print(f"fault: {count} dielectrics of {arguments.input} at a relative permittivity of {arguments.value}")
+
+
 def remove_rows(arguments):
     text = read(arguments.input)
     rows = list(re.finditer(r"^ROW .*\n", text, re.M))
@@ -149,6 +174,16 @@ command.set_defaults(run=stuck_bit)
 command = commands.add_parser("remove-component")
 command.add_argument("--master", required=True)
 command.set_defaults(run=remove_component)
+
+command = commands.add_parser("add-wire")
+command.add_argument("--layer", required=True)
+command.add_argument("--start", required=True)
+command.add_argument("--end", required=True)
+command.set_defaults(run=add_wire)
+
+command = commands.add_parser("permittivity")
+command.add_argument("--value", required=True)
+command.set_defaults(run=permittivity)
 
 command = commands.add_parser("remove-rows")
 command.add_argument("--count", type=int, default=10)

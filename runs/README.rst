@@ -191,6 +191,15 @@ area, and the die area where a run reached GDS.
      - not routed
      - not run
      - sources only
+   * - ``riomar_eps-coupling-01``
+     - both
+     - flat timing with the coupling bound
+     - +0.250
+     - 0
+     - +0.025 with the bound
+     - not routed
+     - not run
+     - no top signal wire over a partition
 
 ``signoff.csv`` holds the figures of each level's last whole sign-off run
 with ``--record``.
