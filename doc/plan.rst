@@ -408,8 +408,20 @@ whole die. The TopMetal2 straps are centred at 37.8 + 41.58 k um, VSS for
 even k and VDD for odd k. The two rows of partitions lie 582.12 um apart,
 seven pitches, so both rows see the straps at the same heights, and each
 partition fills TopMetal2 in the lanes between them to meet the layer's
-density floor of 25% at its own level. The taps lie on straps of their
-rail:
+density floor of 25% at its own level.
+
+The east taps lie on the ends of the straps at the east edge. The
+northernmost straps lie 31.2 um (``VDD``) and 72.8 um (``VSS``) inside the
+north edge, so each north tap is a TopMetal2 spur, 14 um wide, from the edge
+down to the northernmost strap of its rail, with a pin at the edge. A
+``VSS`` spur crosses the ``VDD`` strap, which is cut 2 um (the TopMetal2
+spacing) clear of it. Over the north partitions the ``VSS`` spurs also
+cross the partitions' TopMetal2 fill between these two straps, so the
+partition keeps its fill out of a 22 um wide box at x = 608.84 to 630.84 um
+near its north edge, which is the same point of ``u_part2`` and of the
+mirrored ``u_part3``. The top's fill step fails if any partition fill lies
+within 3 um of the top's TopMetal2. The north taps lie 5 um inside the
+edge:
 
 .. list-table:: Supply taps, top coordinates
    :header-rows: 1
@@ -420,13 +432,13 @@ rail:
      - East edge, x (um)
      - East edge, y (um)
    * - ``VDD``
-     - 593.0, 1780.0, 2967.0
-     - 1742.58
+     - 593.0, 1660.0, 2967.0
+     - 1775.8
      - 3555.0
      - 578.34, 1160.46
    * - ``VSS``
-     - 593.0, 1780.0, 2967.0
-     - 1701.0
+     - 640.0, 1906.0, 2921.6
+     - 1775.8
      - 3555.0
      - 619.92, 1202.04
 

@@ -200,6 +200,15 @@ area, and the die area where a run reached GDS.
      - not routed
      - not run
      - no top signal wire over a partition
+   * - ``riomar_eps-taps-01``
+     - top
+     - filled GDS, IR fails on VSS
+     - +0.576 flow
+     - 0
+     - +0.072 flow
+     - 2 tracks, 1 edge
+     - 0 router
+     - 6,342,497 die
 
 ``signoff.csv`` holds the figures of each level's last whole sign-off run
 with ``--record``.

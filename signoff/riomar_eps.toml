@@ -139,8 +139,9 @@ names = ["scan_lockup_*"]
 reason = "each chain shifts its ring_clk flops ahead of its clk flops, and a latch open on the low phase of ring_clk holds the last ring bit for the first clk flop"
 
 # Supply taps
-# Five taps per rail, three on the north edge and two on the east edge, each on
-# a TopMetal2 strap of its rail. The straps are centred at 37.8 + 41.58 k um,
+# Five taps per rail, each on TopMetal2 of its rail. The north ones lie 5 um
+# inside the die on spurs down from the north edge (flow/riomar_eps/pdn_taps.tcl),
+# the east ones on the straps' ends, which are centred at 37.8 + 41.58 k um,
 # VSS for even k and VDD for odd k.
 [power]
 # Take the activity of the steady full-rate window, the heavier workload;
@@ -149,16 +150,16 @@ workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 sources.VDD = [
-  ["TopMetal2", 593.0, 1742.58],
-  ["TopMetal2", 1780.0, 1742.58],
-  ["TopMetal2", 2967.0, 1742.58],
+  ["TopMetal2", 593.0, 1775.8],
+  ["TopMetal2", 1660.0, 1775.8],
+  ["TopMetal2", 2967.0, 1775.8],
   ["TopMetal2", 3555.0, 578.34],
   ["TopMetal2", 3555.0, 1160.46],
 ]
 sources.VSS = [
-  ["TopMetal2", 593.0, 1701.0],
-  ["TopMetal2", 1780.0, 1701.0],
-  ["TopMetal2", 2967.0, 1701.0],
+  ["TopMetal2", 640.0, 1775.8],
+  ["TopMetal2", 1906.0, 1775.8],
+  ["TopMetal2", 2921.6, 1775.8],
   ["TopMetal2", 3555.0, 619.92],
   ["TopMetal2", 3555.0, 1202.04],
 ]

@@ -150,6 +150,26 @@ for instance in top.each_inst():
         macro_area.insert(instance.bbox())
 print(f"metal fill: {macro_area.count()} macros")
 
+# Hold the top's own supply metal clear of the fill inside the macros, which
+# is drawn at the macro's level without the top's spurs in view
+clearance = settings.get("macro_fill_clearance")
+if clearance:
+    own = pya.Region()
+    for datatype in clearance["datatypes"]:
+        index = layout.find_layer(clearance["layer"], datatype)
+        if index is not None:
+            own += pya.Region(top.shapes(index))
+    index = layout.find_layer(clearance["layer"], clearance["fill_datatype"])
+    macro_fill = pya.Region(top.begin_shapes_rec(index)) if index is not None else pya.Region()
+    if own.is_empty() or macro_fill.is_empty():
+        fail(f"layer {clearance['layer']} has no top metal or no macro fill to hold apart")
+    near = macro_fill.interacting(own.sized(um(clearance["space"]) - 1))
+    print(f"metal fill: layer {clearance['layer']} macro fill within {clearance['space']:g} um of the top's metal: {near.count()}")
+    if not near.is_empty():
+        box = near.bbox()
+        fail(f"macro fill lies within {clearance['space']:g} um of the top's metal near "
+             f"({box.left * dbu:.2f}, {box.bottom * dbu:.2f})")
+
 for name, rule in settings["layers"].items():
     # Keep fill inside the die by the edge margin
     die = pya.Region(top.bbox()).sized(-um(rule.get("edge_margin", settings["edge_margin"])))
@@ -159,6 +179,12 @@ for name, rule in settings["layers"].items():
     free = die - metal.sized(um(rule["space_to_metal"]))
     if not rule["over_macros"]:
         free -= macro_area.sized(um(rule["space_to_metal"]))
+
+    # Keep out of the boxes where a supply spur of the top crosses
+    keep_out = pya.Region()
+    for x1, y1, x2, y2 in rule.get("keep_out", []):
+        keep_out.insert(pya.Box(um(x1), um(y1), um(x2), um(y2)))
+    free -= keep_out
 
     # Keep out of every lane where a strap of the top can cross the
     # partition in either row
@@ -207,6 +233,8 @@ for name, rule in settings["layers"].items():
         fail(f"{name} still breaks the fill rules")
     if "top_straps" in rule and not (fill & lanes).is_empty():
         fail(f"{name} fill reaches into a lane of the top's straps")
+    if not (fill & keep_out).is_empty():
+        fail(f"{name} fill reaches into a keep-out box")
 
     target = layout.layer(layer, rule["fill_datatype"])
     top.shapes(target).insert(fill)

@@ -151,9 +151,10 @@ $(PART)/views_check.rpt: $(PART_VIEWS)/eps_part.lef $(PART_VIEW_LIBS) flow/commo
 	  VIEW_SUPPLY_LAYER=TopMetal1 VIEW_OBS_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1" \
 	  REPORT_FILE=$(abspath $@)
 
-# Sign off the partition, in full or with a few check groups (SIGNOFF_ONLY)
+# Sign off the partition, in full or with a few check groups (SIGNOFF_ONLY), and
+# with options such as --release or --record (SIGNOFF_FLAGS)
 signoff-eps_part: final-eps_part views-eps_part
-	signoff run signoff/eps_part.toml $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY) --out build/signoff/eps_part-only) \
+	signoff run signoff/eps_part.toml $(SIGNOFF_FLAGS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY) --out build/signoff/eps_part-only) \
 	  -j $(THREADS)
 
 # Pictures

@@ -67,11 +67,21 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
 export POST_TAPCELL_TCL = $(TOP_FLOW)/regions.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pdn_taps.tcl
 
-# Supply taps for the IR analysis, five per rail on the TopMetal2 straps along
-# the north and east edges (power_taps.rpt)
+# Supply taps for the IR analysis, five per rail, on the TopMetal2 straps at
+# the east edge and on spurs down from the north edge (pdn_taps.tcl,
+# power_taps.rpt). A VSS spur crosses the northernmost VDD strap, which is cut
+# around it. Over the north partitions each VSS spur crosses their TopMetal2
+# fill band, so the partition keeps its fill out of a box at x = 608.84 to
+# 630.84 um near its north edge (flow/eps_part/metal_fill.json), the same
+# point of u_part2 and of the mirrored u_part3. The centre VDD spur stands
+# west of the north pins and the centre VSS spur east of them.
 export POWER_TAP_LAYER = TopMetal2
 export POWER_TAP_EDGE = 5
+export POWER_TAP_WIDTH = 14
+export POWER_TAP_VDD = 593 1660 2967
+export POWER_TAP_VSS = 640 1906 2921.6
 
 # Scan
 #

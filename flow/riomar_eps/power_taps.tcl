@@ -8,13 +8,25 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set layer $::env(POWER_TAP_LAYER)
 
-# List each rail's straps on the tap layer as boxes in microns
+# List each rail's shapes on the tap layer
 proc straps {net layer} {
   set boxes {}
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {![$wire isVia] && [[$wire getTechLayer] getName] eq $layer} {
         lappend boxes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc pin_boxes {bterm layer} {
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq $layer} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
@@ -29,6 +41,24 @@ proc on_strap {boxes x y} {
     }
   }
   return 0
+}
+
+# Spur under a north tap: a vertical shape from the die edge that overlaps a
+# horizontal shape of the same rail
+proc north_spur {boxes x top} {
+  foreach box $boxes {
+    lassign $box llx lly urx ury
+    if {$x < $llx || $x > $urx || $ury != $top || $ury - $lly <= $urx - $llx} {
+      continue
+    }
+    foreach strap $boxes {
+      lassign $strap sllx slly surx sury
+      if {$surx - $sllx > $sury - $slly && $sllx <= $llx && $surx >= $urx && $slly >= $lly && $slly < $ury} {
+        return [list $lly $ury]
+      }
+    }
+  }
+  return {}
 }
 
 # Centre line of the strap nearest to a height that spans a point's x
@@ -47,20 +77,27 @@ proc strap_near {boxes x y} {
   return $best
 }
 
-# Three taps on each rail's northernmost strap, at a sixth, a half and five
-# sixths of the width, and two on the east edge at a third and two thirds of
-# the height, just inside the die
-set width [expr {[$die xMax] - [$die xMin]}]
+# Three taps on each rail's north spurs, just inside the die, and two on the
+# east edge at a third and two thirds of the height, just inside the die
 set height [expr {[$die yMax] - [$die yMin]}]
-set east_x [expr {[$die xMax] - round($::env(POWER_TAP_EDGE) * $dbu)}]
+set edge [expr {round($::env(POWER_TAP_EDGE) * $dbu)}]
+set east_x [expr {[$die xMax] - $edge}]
+set north_y [expr {[$die yMax] - $edge}]
 set report [open $::env(REPORT_FILE) w]
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   set boxes [straps $net $layer]
+  set pins [pin_boxes [$block findBTerm $name] $layer]
   set taps {}
-  foreach share {1 3 5} {
-    set x [expr {[$die xMin] + $width * $share / 6}]
-    lappend taps [list $x [strap_near $boxes $x [$die yMax]]]
+  foreach tap_x $::env(POWER_TAP_$name) {
+    set x [expr {round($tap_x * $dbu)}]
+    if {[north_spur $boxes $x [$die yMax]] eq {}} {
+      utl::error FLW 1032 "no $name spur from the north edge to a strap at x = $tap_x um"
+    }
+    if {![on_strap $pins $x [$die yMax]]} {
+      utl::error FLW 1033 "the $name spur at x = $tap_x um has no pin at the north edge"
+    }
+    lappend taps [list $x $north_y]
   }
   foreach share {1 2} {
     lappend taps [list $east_x [strap_near $boxes $east_x [expr {[$die yMin] + $height * $share / 3}]]]

@@ -7,7 +7,7 @@ TOP_SDC ?= constraints/riomar_eps_flow.sdc
 # Scripts that each stage reads
 TOP_FLOORPLAN_FLOW := flow/riomar_eps/config.mk flow/common/scan_swap.tcl flow/common/clock_source.tcl \
   flow/riomar_eps/partition_place.tcl flow/riomar_eps/pins.tcl flow/riomar_eps/rows.tcl \
-  flow/riomar_eps/regions.tcl flow/riomar_eps/pdn.tcl flow/common/make_tracks.tcl flow/common/fastroute.tcl
+  flow/riomar_eps/regions.tcl flow/riomar_eps/pdn.tcl flow/riomar_eps/pdn_taps.tcl flow/common/make_tracks.tcl flow/common/fastroute.tcl
 TOP_PLACE_FLOW := flow/common/scan_stitch.tcl flow/common/clock_source.tcl
 TOP_SPARE_FLOW := flow/common/spare_cells.tcl flow/common/supply_check.tcl
 TOP_CTS_FLOW := flow/riomar_eps/clock_trunk.tcl flow/riomar_eps/clock_balance.tcl flow/riomar_eps/clock_latency.tcl \
@@ -211,9 +211,10 @@ $(TOP)/views/riomar_eps_spares.txt: $(TOP)/spares_final.txt
 
 antennas-riomar_eps: $(TOP)/antenna_strict.lyrdb
 
-# Sign off the top, in full or with a few check groups (SIGNOFF_ONLY)
+# Sign off the top, in full or with a few check groups (SIGNOFF_ONLY), and
+# with options such as --release or --record (SIGNOFF_FLAGS)
 signoff-riomar_eps: final-riomar_eps
-	signoff run signoff/riomar_eps.toml $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY) --out build/signoff/riomar_eps-only) \
+	signoff run signoff/riomar_eps.toml $(SIGNOFF_FLAGS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY) --out build/signoff/riomar_eps-only) \
 	  -j $(THREADS)
 
 # Draw each stage from its DEF
