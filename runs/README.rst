@@ -209,6 +209,15 @@ area, and the die area where a run reached GDS.
      - 2 tracks, 1 edge
      - 0 router
      - 6,342,497 die
+   * - ``eps_part-signoff-04``
+     - partition
+     - sign-off with goals and faults, PASS
+     - +0.801
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 876,573 die
 
 ``signoff.csv`` holds the figures of each level's last whole sign-off run
 with ``--record``.
