@@ -8,9 +8,10 @@ band-limited 14-bit samples to the on-chip 2.133 GS/s DAC, which lies outside
 the block. The core clock is the DAC rate divided by 16, 133.33 MHz (7.5 ns).
 The block is built in IHP SG13G2 as four hardened partitions ``eps_part``
 (``u_part0`` to ``u_part3``), each with four sample lanes and four
-``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAMs, under the top ``riomar_eps``. About
-82,000 placed cells are planned, 17,000 in each partition and 14,000 at the
-top.
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAMs, under the top ``riomar_eps``. The
+block places 85,732 standard cells, 18,242 in each partition and 12,764 in the
+top's own logic, against 82,000 planned (17,000 and 14,000). The cell count
+below gives the reasons.
 
 This page is the specification that the implementation follows. Everything
 that is seen at the ports and in the registers, the sample arithmetic and the
@@ -609,6 +610,180 @@ At the six taps built, each partition sends 5 partial sums of 12 bits and
 receives 4 returned sums of 13 bits, which is 112 bits per partition and 448
 bits across the top in every cycle (456 at eight taps).
 
+Cell count
+~~~~~~~~~~
+
+Placed cells are the standard cells of a level without decap and fill, as
+sign-off counts them (``placed_cells``). The partition figure is that of
+``runs/eps_part-signoff-03.rst`` and the top's that of
+``runs/riomar_eps-signoff-02.rst``, both reproduced by
+``runs/signoff-clean-01.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Level
+     - Planned
+     - After synthesis
+     - Placed
+   * - ``eps_part``, each
+     - 17,000
+     - 14,802
+     - 18,242
+   * - ``riomar_eps``, own cells
+     - 14,000
+     - 7,431
+     - 12,764
+   * - Block, 4 x partition + top
+     - 82,000
+     - 66,639
+     - 85,732
+
+The partition is 7% above its plan. Of its placed cells, 326 are clock
+buffers, 420 are hold cells (review item R9), 216 are spares and 82 are
+antenna diodes, and the rest are the synthesized logic with the flow's repair
+buffers.
+
+The top is 9% below its plan, because its function is registers and narrow
+control. Of the 448 spill bits that cross it in every cycle, the crossbar
+registers the 16 returned sums (208 bits) and the 6 spill sums that pass
+lane 15 (72 bits). Only lanes 0, 4, 8 and 12 receive two sums and need an
+adder, and the other lanes take one sum each. At eight taps the crossbar
+would hold 276 bits, carry 456 and need 12 adders. The DAC bank is 224
+registers with no logic in front of them. The ring node, the phase set-up
+and the request crossing hold 80% of the top's synthesized cells. The flow
+then adds 5,732 cells for repair, clock tree, hold, spares, ties and
+antennas.
+
+The table takes each unit's cells from the top's netlists in the build of
+``runs/signoff-clean-01.rst``. Registers keep their unit's instance name,
+but synthesis flattens the top, so every other cell is given to the unit
+whose registers its output cone reaches, or, when that cone ends only at
+ports or partition pins, to the unit whose registers feed it. Cells whose
+cone reaches two units are listed as shared. Area is the Liberty cell area,
+which for the final netlist comes within 34 um2 of the layout's own figure.
+
+.. list-table:: Top cells by unit
+   :header-rows: 1
+   :widths: 28 12 12 16 16 16
+
+   * - Unit
+     - Registers
+     - Other cells, synthesized
+     - Cells, synthesized
+     - Area, synthesized (um2)
+     - Cells in the final netlist
+   * - ``u_ring_node``
+     - 544
+     - 1,802
+     - 2,346
+     - 42,009
+     - 2,159
+   * - ``u_phase_init``
+     - 245
+     - 2,120
+     - 2,365
+     - 31,217
+     - 2,250
+   * - ``u_cfg_xfer``
+     - 353
+     - 878
+     - 1,231
+     - 24,792
+     - 1,160
+   * - ``u_overlap``
+     - 280
+     - 223
+     - 503
+     - 15,945
+     - 503
+   * - ``u_dac_out``
+     - 224
+     - 0
+     - 224
+     - 10,974
+     - 225
+   * - ``u_tap``
+     - 68
+     - 223
+     - 291
+     - 5,184
+     - 277
+   * - ``u_mbist``
+     - 63
+     - 183
+     - 246
+     - 4,698
+     - 240
+   * - ``u_start``
+     - 25
+     - 159
+     - 184
+     - 2,810
+     - 180
+   * - Reset synchronizers (3)
+     - 6
+     - 0
+     - 6
+     - 294
+     - 6
+   * - Shared, ties
+     - 0
+     - 35
+     - 35
+     - 265
+     - 32
+   * - Total
+     - 1,808
+     - 5,623
+     - 7,431
+     - 138,188
+     - 7,032
+
+The final netlist has fewer unit cells than the synthesized one because the
+flow removes 388 buffers and inverters of synthesis before placement and
+buffers the nets afresh. Its registers are scan flops, which are larger, so
+the unit cells take 160,162 um2 in all. The flow adds the rest of the placed
+cells:
+
+.. list-table:: Cells that the flow adds to the top
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Class
+     - Cells
+     - Area (um2)
+   * - Repair buffers and inverters
+     - 2,483
+     - 19,706
+   * - Spare cells (102 groups)
+     - 1,224
+     - 13,880
+   * - Antenna diodes at the partition edges
+     - 1,037
+     - 5,645
+   * - Clock tree, with the trunk, taps and padding
+     - 467
+     - 8,041
+   * - Hold cells
+     - 431
+     - 6,218
+   * - Tie cells
+     - 83
+     - 602
+   * - Lockup latches
+     - 7
+     - 203
+   * - Total
+     - 5,732
+     - 54,296
+
+About 225 of the hold cells pad the DAC bus against a bound that the flow
+constraints no longer set (``runs/riomar_eps-signoff-02.rst``), so a rebuild
+should need fewer. Decap (186,387 cells) and fill (5,371 cells) are not
+counted.
+
 IR shares
 ~~~~~~~~~
 
@@ -670,7 +845,8 @@ and it barely changes the traffic across the top. All three spans fit well
 within the planned 17,000-cell partition, and six taps come nearest it
 (``runs/eps_part-synth-01.rst``), so ``rtl/eps_pkg.sv`` sets six. After
 scan, placement, repair and spares the partition holds 17,416 standard
-cells.
+cells, and after the clock tree, hold repair and antenna repair 18,242
+(``runs/eps_part-signoff-03.rst``).
 
 RTL freeze
 ----------

@@ -1,0 +1,350 @@
+Riomar-EPS integration
+======================
+
+Riomar-EPS is delivered as one hard block, ``riomar_eps``, in IHP SG13G2. It
+takes the divided DAC clock at its southwest corner and hands 16 samples of
+14 bits per 7.5 ns cycle to the DAC serializer beside that corner. The block
+holds four copies of the partition ``eps_part`` and the top's own logic, and
+it is signed off in the modes ``func``, ``shift`` and ``bist`` at the slow,
+typical and fast corners (``runs/signoff-clean-01.rst``). Ports, registers,
+resets and the TAP are defined in ``doc/interface.rst``. This page gives what
+you need to place, clock, feed and test the block in the chip, and every
+figure names the run record it comes from.
+
+Outline and pins
+----------------
+
+The outline is 3561.6 x 1780.8 um with its origin at the southwest corner.
+The block is built for orientation R0, with the clock pin and the DAC bus
+facing the serializer in the southwest. Every signal pin is a 0.24 x 0.8 um
+rectangle at the die edge. The positions below are pin centres in the final
+DEF of ``runs/signoff-clean-01.rst``.
+
+==========================  ==========  =========  ==================================
+Pins                        Edge        Layer      Position (um)
+==========================  ==========  =========  ==================================
+``clk``                     south       Metal2     x = 30.24
+``dac_data[223:0]``         west        Metal3     y = 22.68 + 2.52 n for bit n
+Ring pins (20)              north       Metal2     x = 1690.56 to 1763.52
+``start``                   north       Metal2     x = 1771.20
+``rst_n`` and TAP pins (6)  north       Metal2     x = 1778.88 to 1798.08
+Test pins (18)              north       Metal2     x = 1805.76 to 1871.04
+``VDD``, ``VSS``            west, east  TopMetal2  Strap ends, see Supply
+==========================  ==========  =========  ==================================
+
+The north pins lie 3.84 um apart, bit 0 westmost, over the centre column.
+From west to east they are ``ring_in_data[7:0]``, ``ring_in_valid``,
+``ring_out_data[7:0]``, ``ring_out_valid``, ``ring_clk``, ``ring_rst_n``,
+``start``, ``rst_n``, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``,
+``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]``. Lane k
+of the DAC bus is ``dac_data[14k+13:14k]``, so each lane takes 35.28 um of
+the west edge, lane 0 lowest, and the bus ends at y = 584.64.
+
+The block uses every metal layer of the kit, so the chip can route nothing
+over it.
+
+=================  ==========================================================
+Layer              Use in the block
+=================  ==========================================================
+Metal1 to Metal5   Cells, signal routing of both levels, the partitions'
+                   Metal5 straps
+TopMetal1          The top's signals (10,594 um of wire,
+                   ``runs/signoff-clean-01.rst``), its supply straps (12 um
+                   every 50.4 um over its own rows,
+                   ``runs/riomar_eps-grid-01.rst``), the partitions' supply
+                   pins
+TopMetal2          The top's supply straps over the whole die, and the
+                   partitions' fill between them
+=================  ==========================================================
+
+The GDS carries its own metal fill and meets the kit's density rules on its
+own (``runs/signoff-clean-01.rst``), so keep the chip's fill out of the
+outline.
+
+Clock
+-----
+
+The core clock runs from ``clk`` on a trunk east along the south strip and up
+the centre column to a branch point at the die centre, which feeds the four
+partitions and the crossbar. The DAC bank hangs on a tap beside the pin and
+is padded with delay cells and buffers up to the arrival of the other
+registers (``runs/riomar_eps-cts-01.rst``). ``ring_clk`` and ``tck`` have
+trees of their own. The insertion delays below are in ns, from
+``runs/signoff-clean-01.rst``.
+
+==========================  ==============  ============  ==============
+Clock pins                  Slow            Typical       Fast
+==========================  ==============  ============  ==============
+Top registers, flat         2.806 to 3.141  (note 1)      1.223 to 1.366
+Partition registers, flat   3.077 to 3.157  (note 1)      1.347 to 1.400
+Partition SRAMs, flat       2.890 to 2.907  (note 1)      1.289 to 1.298
+DAC bank, mean and latest   2.795, 2.870    1.775, 1.804  1.215, 1.229
+==========================  ==============  ============  ==============
+
+Note 1: ``(figure from a flat clock check at the typical corner)``.
+
+The flat rows come from the project's clock check over all 9,107 register
+and SRAM clock pins of both levels, with the 5% late derate. The insertion
+stays within its 5.1 ns target and the skew is 0.351 ns slow and 0.177 ns
+fast. The DAC row is the sign-off's arrival at the 225 registers on ``clk``
+ports, which are the DAC bank and the start capture register.
+
+DAC bus
+~~~~~~~
+
+The DAC budget counts from the edge at the ``clk`` pin in every mode. The
+bus must be valid at the west edge 2.7 ns before the next edge at the pin,
+which with the 0.22 ns setup uncertainty is 4.58 ns after the launching
+edge. The serializer takes the same divided clock beside that corner, so
+when its clock edge coincides with the one at ``clk`` it sees the bus 2.7 ns
+before its next edge. The 2.7 ns is yours, for the route from the west edge
+to the serializer and for its setup. A serializer clock that is early
+against the ``clk`` pin takes from that time, and one that is late takes
+from the hold margin. Hold is counted from the same pin edge with 0 ns.
+
+======================  =============================  =========  =========
+DAC bus, func and bist  Slow                           Typical    Fast
+======================  =============================  =========  =========
+Setup slack             +0.250 ns (``dac_data[165]``)  +1.897 ns  +2.785 ns
+Hold slack, at least    +0.826 ns                      +0.521 ns  +0.330 ns
+======================  =============================  =========  =========
+
+The slow setup slack is that of ``runs/riomar_eps-signoff-02.rst``, and the
+others come from ``runs/signoff-clean-01.rst``. The hold row is the worst
+output hold of any port in that run, which lies on ``scan_out[6]``, so the
+DAC bus holds at least that much. In ``shift`` the clock period is 40 ns and
+the serializer does not sample. The constraints handed off count the bus
+from the pin in ``shift`` too, but the recorded run budgeted it against the
+mean register clock, so its ``shift`` figure against the pin is
+``(figure from the next sign-off run of riomar_eps)``.
+
+Other ports
+~~~~~~~~~~~
+
+The other port budgets count from the mean clock arrival at the block's
+registers, not from the pin, so they move with the block's trees. Take them
+from the handed-off constraints.
+
+=============================  ==============================================
+Ports                          Budget
+=============================  ==============================================
+``start``                      Arrives 4.1 ns after the mean ``clk`` arrival
+``ring_in_*``, ``ring_out_*``  Half the 40 ns ring period on each side
+``tms``, ``tdi``, ``tdo``      Half the 50 ns TCK period, ``tdo`` from the
+                               falling edge
+``scan_in*``, ``scan_out*``    Half the 40 ns shift period in ``shift``
+Reset pins                     No clock budget (see Resets)
+=============================  ==============================================
+
+Supply
+------
+
+The supply runs on TopMetal2 straps 14 um wide across the whole die,
+centred at y = 37.8 + 41.58 k um, ``VSS`` for even k and ``VDD`` for odd k
+(k = 0 to 41). In the final DEF the straps themselves are the supply pins,
+and they reach the die edge at their west and east ends. The sign-off IR
+analysis took five taps per rail as its only sources, each on a strap of its
+rail (``signoff/riomar_eps.toml``, ``runs/riomar_eps-grid-01.rst``).
+
+=======  ==========================  ==========================
+Rail     North taps, x at y (um)     East taps, x at y (um)
+=======  ==========================  ==========================
+``VDD``  593.0, 1780.0, 2967.0       3555.0 at 578.34, 1160.46
+         at 1742.58
+``VSS``  593.0, 1780.0, 2967.0       3555.0 at 619.92, 1202.04
+         at 1701.0
+=======  ==========================  ==========================
+
+The east taps lie 6.6 um inside the east edge, on straps that end there in
+pins. The north taps lie on the northernmost straps, 31.2 um (``VDD``) and
+72.8 um (``VSS``) inside the north edge, and no pin reaches them from that
+edge. The analysis therefore assumes a feed that the pins do not offer, and
+the drop with the block fed only at the strap ends was not computed. Feed
+every strap end on both edges, and settle how the north taps are reached
+before you rely on the figures below.
+
+Power was taken at the typical corner on the steady full-rate window of the
+workload. That window is the heavier workload at both levels, 4.60 times
+scan shift in the partition and 4.14 times at the top
+(``runs/signoff-clean-01.rst``). Current is power over 1.2 V. The IR target
+allows for 1.25 times the simulated power, so plan your grid for the last
+column.
+
+==================  ========  ========  ========  =========================
+Level               Power     Current   At 1.25x  Run
+==================  ========  ========  ========  =========================
+``eps_part``, each  38.01 mW  31.7 mA   39.6 mA   ``eps_part-signoff-03``
+Top's own cells     13.2 mW   11.0 mA   13.8 mA   ``riomar_eps-signoff-02``
+Whole block         165.3 mW  137.7 mA  172.2 mA  ``riomar_eps-signoff-02``
+==================  ========  ========  ========  =========================
+
+Spread evenly, 172.2 mA is 34.4 mA per tap and rail, but the split between
+the taps was not computed.
+
+The IR limit is a static drop of 2% per rail at 1.25 times the power, which
+is 1.6% at the simulated power. The top grid takes 1.1% of that, measured to
+the partition pins, and a partition 0.5%. Both levels meet their shares.
+
+=============  =====  ==================  ==================  =========================
+Level          Share  ``VDD``             ``VSS``             Run
+=============  =====  ==================  ==================  =========================
+Top grid       1.1%   0.747% (8.96 mV)    0.936% (11.2 mV)    ``riomar_eps-signoff-02``
+``eps_part``   0.5%   0.358% (4.29 mV)    0.323% (3.88 mV)    ``eps_part-signoff-03``
+Sum            1.6%   1.105%              1.259%
+=============  =====  ==================  ==================  =========================
+
+The drop in your grid up to the taps is not part of these figures and must
+fit in your own budget.
+
+Resets
+------
+
+Each of the three domains has its own active-low reset pin: ``rst_n`` for the
+core, ``ring_rst_n`` for the register ring and ``trst_n`` for the TAP. Each is
+asserted asynchronously and released through a two-flop synchronizer in its
+own clock, so you can drive the pins without regard to a clock edge and in
+any order. A domain ignores its inputs on the first two rising edges of its
+clock after its pin rises. What each reset does alone, and what the other
+domains see, is given in ``doc/interface.rst`` (section Resets). After
+``rst_n`` the kernel must be loaded again over the ring before a start is
+accepted. In ``test_mode`` the pins bypass the synchronizers, and the tester
+must change them with the clocks stopped.
+
+Test
+----
+
+``scan_en`` shifts the chains and also enables the partitions' clock gates,
+and ``test_mode`` bypasses the reset synchronizers and holds every SRAM
+enable low. Chain k starts at ``scan_in[k]``, passes the top's ``ring_clk``
+flops, a lockup latch and the top's ``clk`` flops, and goes on through one
+chain of a partition to ``scan_out[k]``. Chain 7 has no ring flops and no
+latch. The latch is open while ``ring_clk`` is low and holds the last ring
+bit for the first core flop. The TAP's 70 flops on ``tck`` and the spare flops are on no chain. The
+chains below are those of ``runs/signoff-clean-01.rst``.
+
+=====  ==========  ==========  ======  =========================  ======
+Chain  Ring flops  Core flops  Lockup  Partition segment          Length
+=====  ==========  ==========  ======  =========================  ======
+0      106         112         1       ``u_part0`` chain 0, 971   1,189
+1      126         92          1       ``u_part0`` chain 1, 970   1,188
+2      57          161         1       ``u_part1`` chain 0, 971   1,189
+3      41          177         1       ``u_part1`` chain 1, 970   1,188
+4      142         76          1       ``u_part2`` chain 0, 971   1,189
+5      100         115         1       ``u_part2`` chain 1, 970   1,185
+6      29          189         1       ``u_part3`` chain 0, 971   1,189
+7      0           215         0       ``u_part3`` chain 1, 970   1,185
+=====  ==========  ==========  ======  =========================  ======
+
+The chains hold 9,502 flops. The project's scan check flushed a pattern
+through all eight on the final netlists with ``scan_en`` and ``test_mode``
+high, the resets released and ``clk``, ``ring_clk`` and ``tck`` driven by
+one 40 ns clock. Drive them the same way.
+
+Run the memory BIST from the TAP in mode ``bist``, with ``test_mode`` low and
+the clocks at their nominal periods. The instruction register has 4 bits,
+and ``IDCODE`` (``0001``, which captures ``0x0E550001``) is selected after
+Test-Logic-Reset. Load ``MBIST_RUN`` (``1000``) and update its 1-bit data
+register with 1 to start a run, which tests all 16 SRAMs with March C- in
+about 77 us. Then load ``MBIST_STATUS`` (``1001``) and shift its 18 bits
+until ``done`` (bit 0) is set. Bit 1 is ``pass``, and bits 2 to 17 are the
+fail flags of lanes 0 to 15. A run clears kernel valid, so load the kernel
+again before the next start. The details are in ``doc/interface.rst``
+(sections TAP and Memory BIST). A run on the final netlist passed on all 16
+SRAMs (``runs/signoff-clean-01.rst``).
+
+Spare cells
+-----------
+
+Spare groups sit on a grid of at most 200 um pitch over every row region of
+both levels, so that every standard cell lies within 150 um of a group. Each
+group holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two
+``sg13g2_inv_1``, one ``sg13g2_mux2_1``, one ``sg13g2_dfrbpq_1`` and four tie
+cells. The gate inputs are tied low, and the flop has D tied low, its reset
+tied high and its clock on ``clk``. Spares are placed after the chains are
+stitched, so none is on a chain. The distances below are those of the spare
+check in ``runs/signoff-clean-01.rst``, over every standard cell with decap
+and fill.
+
+==================  ======  =====  ==========================
+Level               Groups  Cells  Farthest cell from a group
+==================  ======  =====  ==========================
+Top                 102     1,224  126.8 um
+``eps_part``, each  18      216    120.7 um
+==================  ======  =====  ==========================
+
+The hand-off spare list has one line per cell with the instance name, the
+master, the lower-left corner in die coordinates (um), the orientation and
+the tie state of each input. It covers the top and all four partitions, with
+each partition cell named under its partition instance (``u_part1/...``).
+For a metal-only change, pick the group nearest the logic you change, cut
+the spare's inputs from their tie cell and connect them on the metal layers
+above. Note that the four partitions are one layout, so a change inside
+``eps_part`` changes all four copies.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level into
+``build/handoff/<level>/``. The chip needs those of ``riomar_eps``. The
+partition's directory holds the same views of ``eps_part``, which a flat
+analysis of the block needs as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - File
+     - Content
+     - Made from
+   * - ``riomar_eps.gds``
+     - Layout with the partitions and SRAMs merged, metal fill included
+     - The top's filled GDS, merged with the partition's and the kit's SRAM
+   * - ``riomar_eps.lef``
+     - Abstract with the outline, pins and obstructions
+     - The final database
+   * - ``riomar_eps_slow.lib``, ``riomar_eps_typ.lib``, ``riomar_eps_fast.lib``
+     - Timing views of the three corners
+     - Each written in its own session from the final database, its SPEF
+       and constraints without driving cells on the inputs
+   * - ``riomar_eps.v``
+     - Netlist without supply pins
+     - The final netlist
+   * - ``riomar_eps_pwr.v``
+     - Netlist with ``VDD`` and ``VSS`` on every cell, for LVS and power
+       simulation
+     - The final netlist
+   * - ``riomar_eps_slow.spef``, ``riomar_eps_typ.spef``,
+       ``riomar_eps_fast.spef``
+     - Parasitics of each corner, with the partitions as instances
+     - Extraction of the routed top
+   * - ``riomar_eps_func.sdc``, ``riomar_eps_shift.sdc``,
+       ``riomar_eps_bist.sdc``
+     - Constraints of each mode
+     - The sign-off constraints
+   * - ``spares.txt``
+     - Spare cells of the top and the four partitions
+     - The spare lists of both levels, in die coordinates
+
+What was not checked
+--------------------
+
+* Coupling between the wires of the two levels. The top's parasitics see the
+  partitions only through their abstracts, so coupling to the partitions'
+  wires and TopMetal2 fill is left out of every timing figure.
+* The partition's timing views against a flat run of the partition in the
+  top. Their SPEF comes from the nominal extraction rules, so port arcs at
+  the slow and fast corners may differ from sign-off's by a few picoseconds
+  (``runs/eps_part-views-01.rst``).
+* Flat clock and timing at the typical corner, where only the sign-off of
+  each level with views ran.
+* Power at any corner but typical, glitch power (the activity comes from a
+  run without cell delays), current density, and the drop at 1.25 times the
+  power, which the limit allows for by scaling.
+* The drop with the block fed where the chip can reach it (see Supply).
+* The DAC bus against the pin in ``shift`` (see DAC bus).
+* Capture and pattern coverage of the chains. Only the flush was run.
+* Free tracks above each spare group for a metal-only change
+  (``runs/riomar_eps-spares-01.rst``).
+* A checkout at another path, which gave the top a different netlist
+  (``runs/signoff-clean-01.rst``).
+* The sign-off's fault check, for which the project lists no fault.
