@@ -23,16 +23,16 @@ riomar_eps,bench_samples_per_cycle,16
 riomar_eps,bench_start_latency_cycles,12
 riomar_eps,bench_steady_end_ns,181152
 riomar_eps,bench_steady_start_ns,166152
-riomar_eps,cell_area_um2,214424
+riomar_eps,cell_area_um2,208153
 riomar_eps,core_area_um2,6.13611e+06
 riomar_eps,die_area_um2,6.3425e+06
 riomar_eps,excepted_endpoints,4946
 riomar_eps,exceptions,13
-riomar_eps,hold_slack_ns,0.066981
+riomar_eps,hold_slack_ns,0.067011
 riomar_eps,max_delays_ns,47.5
 riomar_eps,period_ns,7.5
-riomar_eps,power_mw,165.264
-riomar_eps,setup_slack_ns,0.250094
+riomar_eps,power_mw,165.227
+riomar_eps,setup_slack_ns,0.512454
 riomar_eps,synth_cells,7431
 riomar_eps,timed_endpoints,17373
-riomar_eps,wire_length_um,1.47516e+06
+riomar_eps,wire_length_um,1.46713e+06
