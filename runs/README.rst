@@ -218,6 +218,15 @@ area, and the die area where a run reached GDS.
      - 0
      - 0
      - 876,573 die
+   * - ``riomar_eps-signoff-03``
+     - top
+     - sign-off with the DAC bus from the pin and the north spurs, PASS
+     - +0.512
+     - 0
+     - +0.067
+     - 2 tracks, 1 edge
+     - 0
+     - 6,342,497 die
 
 ``signoff.csv`` holds the figures of each level's last whole sign-off run
 with ``--record``.
