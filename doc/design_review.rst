@@ -140,10 +140,9 @@ record or script that covers them.
        (``make clock-tree``, ``make flat-timing``). Flat over 9,107 clock
        pins the insertion is 3.157 ns and the skew 0.351 ns at the slow
        corner, 1.400 ns and 0.177 ns at the fast one, and flat hold is met
-       in every mode (+0.061 ns). The DAC bank, balanced at the slow corner,
-       runs ahead of the partitions' gated trees at the fast one, so the
-       flow holds the DAC bus to the flat mean register clock
-       (``runs/riomar_eps-signoff-02.rst``).
+       in every mode (+0.061 ns). The DAC bus counts from the clock pin in
+       every mode, so it needs no hold padding against the flat mean
+       register clock (``runs/riomar_eps-signoff-03.rst``).
    * - R11
      - Spares placed only in logic regions left decap-only rows of the
        south strip up to 1,200 um from a spare group, against the 150 um

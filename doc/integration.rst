@@ -6,7 +6,8 @@ takes the divided DAC clock at its southwest corner and hands 16 samples of
 14 bits per 7.5 ns cycle to the DAC serializer beside that corner. The block
 holds four copies of the partition ``eps_part`` and the top's own logic, and
 it is signed off in the modes ``func``, ``shift`` and ``bist`` at the slow,
-typical and fast corners (``runs/signoff-clean-01.rst``). Ports, registers,
+typical and fast corners (``runs/riomar_eps-signoff-03.rst``, release 1.0
+in ``runs/release-01.rst``). Ports, registers,
 resets and the TAP are defined in ``doc/interface.rst``. This page gives what
 you need to place, clock, feed and test the block in the chip, and every
 figure names the run record it comes from.
@@ -18,7 +19,7 @@ The outline is 3561.6 x 1780.8 um with its origin at the southwest corner.
 The block is built for orientation R0, with the clock pin and the DAC bus
 facing the serializer in the southwest. Every signal pin is a 0.24 x 0.8 um
 rectangle at the die edge. The positions below are pin centres in the final
-DEF of ``runs/signoff-clean-01.rst``.
+DEF of ``runs/riomar_eps-signoff-03.rst``.
 
 ==========================  ==========  =========  ==================================
 Pins                        Edge        Layer      Position (um)
@@ -29,7 +30,8 @@ Ring pins (20)              north       Metal2     x = 1690.56 to 1763.52
 ``start``                   north       Metal2     x = 1771.20
 ``rst_n`` and TAP pins (6)  north       Metal2     x = 1778.88 to 1798.08
 Test pins (18)              north       Metal2     x = 1805.76 to 1871.04
-``VDD``, ``VSS``            west, east  TopMetal2  Strap ends, see Supply
+``VDD``, ``VSS``            north,      TopMetal2  Spurs and strap ends, see Supply
+                            east
 ==========================  ==========  =========  ==================================
 
 The north pins lie 3.84 um apart, bit 0 westmost, over the centre column.
@@ -48,8 +50,8 @@ Layer              Use in the block
 =================  ==========================================================
 Metal1 to Metal5   Cells, signal routing of both levels, the partitions'
                    Metal5 straps
-TopMetal1          The top's signals (10,594 um of wire,
-                   ``runs/signoff-clean-01.rst``), its supply straps (12 um
+TopMetal1          The top's signals (11,996 um of wire,
+                   ``runs/riomar_eps-signoff-03.rst``), its supply straps (12 um
                    every 50.4 um over its own rows,
                    ``runs/riomar_eps-grid-01.rst``), the partitions' supply
                    pins
@@ -58,7 +60,7 @@ TopMetal2          The top's supply straps over the whole die, and the
 =================  ==========================================================
 
 The GDS carries its own metal fill and meets the kit's density rules on its
-own (``runs/signoff-clean-01.rst``), so keep the chip's fill out of the
+own (``runs/riomar_eps-signoff-03.rst``), so keep the chip's fill out of the
 outline.
 
 Clock
@@ -69,25 +71,24 @@ the centre column to a branch point at the die centre, which feeds the four
 partitions and the crossbar. The DAC bank hangs on a tap beside the pin and
 is padded with delay cells and buffers up to the arrival of the other
 registers (``runs/riomar_eps-cts-01.rst``). ``ring_clk`` and ``tck`` have
-trees of their own. The insertion delays below are in ns, from
-``runs/signoff-clean-01.rst``.
+trees of their own. The insertion delays below are in ns.
 
-==========================  ==============  ============  ==============
-Clock pins                  Slow            Typical       Fast
-==========================  ==============  ============  ==============
-Top registers, flat         2.806 to 3.141  (note 1)      1.223 to 1.366
-Partition registers, flat   3.077 to 3.157  (note 1)      1.347 to 1.400
-Partition SRAMs, flat       2.890 to 2.907  (note 1)      1.289 to 1.298
-DAC bank, mean and latest   2.795, 2.870    1.775, 1.804  1.215, 1.229
-==========================  ==============  ============  ==============
+==========================  ==============  ==============
+Clock pins                  Slow            Fast
+==========================  ==============  ==============
+Top registers, flat         2.807 to 3.127  1.224 to 1.359
+Partition registers, flat   3.082 to 3.161  1.349 to 1.402
+Partition SRAMs, flat       2.895 to 2.911  1.292 to 1.300
+==========================  ==============  ==============
 
-Note 1: ``(figure from a flat clock check at the typical corner)``.
-
-The flat rows come from the project's clock check over all 9,107 register
-and SRAM clock pins of both levels, with the 5% late derate. The insertion
-stays within its 5.1 ns target and the skew is 0.351 ns slow and 0.177 ns
-fast. The DAC row is the sign-off's arrival at the 225 registers on ``clk``
-ports, which are the DAC bank and the start capture register.
+These rows come from the project's clock check over all 9,107 register and
+SRAM clock pins of both levels (``make clock-tree`` on the layouts of
+``runs/riomar_eps-signoff-03.rst``), with the 5% late derate. The
+insertion stays within its 5.1 ns target and the skew is 0.354 ns slow and
+0.178 ns fast. The flat check was not run at the typical corner. The mean
+arrival at the registers behind the ``clk`` ports, which are the DAC bank
+and the start capture register, is 2.802 ns slow, 1.779 ns typical and
+1.218 ns fast (sign-off of ``runs/riomar_eps-signoff-03.rst``).
 
 DAC bus
 ~~~~~~~
@@ -102,21 +103,18 @@ to the serializer and for its setup. A serializer clock that is early
 against the ``clk`` pin takes from that time, and one that is late takes
 from the hold margin. Hold is counted from the same pin edge with 0 ns.
 
-======================  =============================  =========  =========
-DAC bus, func and bist  Slow                           Typical    Fast
-======================  =============================  =========  =========
-Setup slack             +0.250 ns (``dac_data[165]``)  +1.897 ns  +2.785 ns
-Hold slack, at least    +0.826 ns                      +0.521 ns  +0.330 ns
-======================  =============================  =========  =========
+=====================  ============================  =========  =========
+DAC bus, every mode    Slow                          Typical    Fast
+=====================  ============================  =========  =========
+Setup slack            +0.512 ns (``dac_data[77]``)  +2.061 ns  +2.904 ns
+Hold slack, at least   +0.823 ns                     +0.516 ns  +0.329 ns
+=====================  ============================  =========  =========
 
-The slow setup slack is that of ``runs/riomar_eps-signoff-02.rst``, and the
-others come from ``runs/signoff-clean-01.rst``. The hold row is the worst
-output hold of any port in that run, which lies on ``scan_out[6]``, so the
-DAC bus holds at least that much. In ``shift`` the clock period is 40 ns and
-the serializer does not sample. The constraints handed off count the bus
-from the pin in ``shift`` too, but the recorded run budgeted it against the
-mean register clock, so its ``shift`` figure against the pin is
-``(figure from the next sign-off run of riomar_eps)``.
+The figures are those of ``runs/riomar_eps-signoff-03.rst`` in ``func``,
+and ``bist`` has the same. The hold row is the worst output hold of any
+port in that run, which lies on ``scan_out[6]``, so the DAC bus holds at
+least that much in every mode. In ``shift`` the clock period is 40 ns and
+the serializer does not sample.
 
 Other ports
 ~~~~~~~~~~~
@@ -141,44 +139,42 @@ Supply
 
 The supply runs on TopMetal2 straps 14 um wide across the whole die,
 centred at y = 37.8 + 41.58 k um, ``VSS`` for even k and ``VDD`` for odd k
-(k = 0 to 41). In the final DEF the straps themselves are the supply pins,
-and they reach the die edge at their west and east ends. The sign-off IR
-analysis took five taps per rail as its only sources, each on a strap of its
-rail (``signoff/riomar_eps.toml``, ``runs/riomar_eps-grid-01.rst``).
+(k = 0 to 41). The straps are the supply pins and end at the west and east
+die edges. On the north edge, three spurs of each rail, 14 um wide, run on
+TopMetal2 from the edge down to the northernmost strap of their rail, each
+with a pin at the edge. A ``VSS`` spur crosses the northernmost ``VDD``
+strap, which is cut 2 um clear of it. Connect your grid to the ten tap
+points below, which are the only sources of the sign-off IR analysis
+(``signoff/riomar_eps.toml``).
 
-=======  ==========================  ==========================
-Rail     North taps, x at y (um)     East taps, x at y (um)
-=======  ==========================  ==========================
-``VDD``  593.0, 1780.0, 2967.0       3555.0 at 578.34, 1160.46
-         at 1742.58
-``VSS``  593.0, 1780.0, 2967.0       3555.0 at 619.92, 1202.04
-         at 1701.0
-=======  ==========================  ==========================
+=======  ===========================  ==========================
+Rail     North spurs, x (um)          East strap ends, y (um)
+=======  ===========================  ==========================
+``VDD``  593.0, 1660.0, 2967.0        578.34, 1160.46
+``VSS``  640.0, 1906.0, 2921.6        619.92, 1202.04
+=======  ===========================  ==========================
 
-The east taps lie 6.6 um inside the east edge, on straps that end there in
-pins. The north taps lie on the northernmost straps, 31.2 um (``VDD``) and
-72.8 um (``VSS``) inside the north edge, and no pin reaches them from that
-edge. The analysis therefore assumes a feed that the pins do not offer, and
-the drop with the block fed only at the strap ends was not computed. Feed
-every strap end on both edges, and settle how the north taps are reached
-before you rely on the figures below.
+The north taps are taken 5 um inside the north edge (y = 1775.8 um) and
+the east ones 6.6 um inside the east edge (x = 3555.0 um). The other strap
+ends on both side edges are pins too, and feeding them as well can only
+lower the drop.
 
 Power was taken at the typical corner on the steady full-rate window of the
 workload. That window is the heavier workload at both levels, 4.60 times
-scan shift in the partition and 4.14 times at the top
-(``runs/signoff-clean-01.rst``). Current is power over 1.2 V. The IR target
+scan shift in the partition and 4.15 times at the top (``make power`` on
+the layouts of ``runs/riomar_eps-signoff-03.rst``). Current is power over 1.2 V. The IR target
 allows for 1.25 times the simulated power, so plan your grid for the last
 column.
 
 ==================  ========  ========  ========  =========================
 Level               Power     Current   At 1.25x  Run
 ==================  ========  ========  ========  =========================
-``eps_part``, each  38.01 mW  31.7 mA   39.6 mA   ``eps_part-signoff-03``
-Top's own cells     13.2 mW   11.0 mA   13.8 mA   ``riomar_eps-signoff-02``
-Whole block         165.3 mW  137.7 mA  172.2 mA  ``riomar_eps-signoff-02``
+``eps_part``, each  38.01 mW  31.7 mA   39.6 mA   ``eps_part-signoff-04``
+Top's own cells     13.2 mW   11.0 mA   13.7 mA   ``riomar_eps-signoff-03``
+Whole block         165.2 mW  137.7 mA  172.1 mA  ``riomar_eps-signoff-03``
 ==================  ========  ========  ========  =========================
 
-Spread evenly, 172.2 mA is 34.4 mA per tap and rail, but the split between
+Spread evenly, 172.1 mA is 34.4 mA per tap and rail, but the split between
 the taps was not computed.
 
 The IR limit is a static drop of 2% per rail at 1.25 times the power, which
@@ -188,9 +184,9 @@ the partition pins, and a partition 0.5%. Both levels meet their shares.
 =============  =====  ==================  ==================  =========================
 Level          Share  ``VDD``             ``VSS``             Run
 =============  =====  ==================  ==================  =========================
-Top grid       1.1%   0.747% (8.96 mV)    0.936% (11.2 mV)    ``riomar_eps-signoff-02``
-``eps_part``   0.5%   0.358% (4.29 mV)    0.323% (3.88 mV)    ``eps_part-signoff-03``
-Sum            1.6%   1.105%              1.259%
+Top grid       1.1%   0.860% (10.3 mV)    1.067% (12.8 mV)    ``riomar_eps-signoff-03``
+``eps_part``   0.5%   0.358% (4.29 mV)    0.323% (3.88 mV)    ``eps_part-signoff-04``
+Sum            1.6%   1.218%              1.390%
 =============  =====  ==================  ==================  =========================
 
 The drop in your grid up to the taps is not part of these figures and must
@@ -220,7 +216,8 @@ flops, a lockup latch and the top's ``clk`` flops, and goes on through one
 chain of a partition to ``scan_out[k]``. Chain 7 has no ring flops and no
 latch. The latch is open while ``ring_clk`` is low and holds the last ring
 bit for the first core flop. The TAP's 70 flops on ``tck`` and the spare flops are on no chain. The
-chains below are those of ``runs/signoff-clean-01.rst``.
+chains below are those of ``make scan-shift`` on the layouts of
+``runs/riomar_eps-signoff-03.rst``.
 
 =====  ==========  ==========  ======  =========================  ======
 Chain  Ring flops  Core flops  Lockup  Partition segment          Length
@@ -250,7 +247,8 @@ until ``done`` (bit 0) is set. Bit 1 is ``pass``, and bits 2 to 17 are the
 fail flags of lanes 0 to 15. A run clears kernel valid, so load the kernel
 again before the next start. The details are in ``doc/interface.rst``
 (sections TAP and Memory BIST). A run on the final netlist passed on all 16
-SRAMs (``runs/signoff-clean-01.rst``).
+SRAMs (``make mbist-final`` on the layouts of
+``runs/riomar_eps-signoff-03.rst``).
 
 Spare cells
 -----------
@@ -262,7 +260,7 @@ group holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two
 cells. The gate inputs are tied low, and the flop has D tied low, its reset
 tied high and its clock on ``clk``. Spares are placed after the chains are
 stitched, so none is on a chain. The distances below are those of the spare
-check in ``runs/signoff-clean-01.rst``, over every standard cell with decap
+check of the flow in ``runs/riomar_eps-signoff-03.rst``, over every standard cell with decap
 and fill.
 
 ==================  ======  =====  ==========================
@@ -272,10 +270,12 @@ Top                 102     1,224  126.8 um
 ``eps_part``, each  18      216    120.7 um
 ==================  ======  =====  ==========================
 
-The hand-off spare list has one line per cell with the instance name, the
-master, the lower-left corner in die coordinates (um), the orientation and
-the tie state of each input. It covers the top and all four partitions, with
-each partition cell named under its partition instance (``u_part1/...``).
+The hand-off spare list (``riomar_eps_spares.txt``) has one line per cell
+with its group, instance name, master, lower-left corner in die
+coordinates, width and height (um), orientation and the state of each pin
+(``0`` or ``1`` for a tie, ``clock``, or ``open``). It covers the top's 102
+groups and the 18 groups of each partition, 2,088 cells, with each
+partition cell named under its partition instance (``u_part1/...``).
 For a metal-only change, pick the group nearest the logic you change, cut
 the spare's inputs from their tie cell and connect them on the metal layers
 above. Note that the four partitions are one layout, so a change inside
@@ -297,40 +297,56 @@ analysis of the block needs as well.
      - Content
      - Made from
    * - ``riomar_eps.gds``
-     - Layout with the partitions and SRAMs merged, metal fill included
-     - The top's filled GDS, merged with the partition's and the kit's SRAM
+     - Layout with the partitions merged, metal fill included
+     - The top's filled GDS, merged with the partition's
    * - ``riomar_eps.lef``
-     - Abstract with the outline, pins and obstructions
+     - Abstract with the outline, pins and obstructions on every layer
      - The final database
    * - ``riomar_eps_slow.lib``, ``riomar_eps_typ.lib``, ``riomar_eps_fast.lib``
      - Timing views of the three corners
-     - Each written in its own session from the final database, its SPEF
-       and constraints without driving cells on the inputs
+     - Each written in its own session from the final database, that
+       corner's SPEF and constraints without driving cells on the inputs
    * - ``riomar_eps.v``
      - Netlist without supply pins
      - The final netlist
-   * - ``riomar_eps_pwr.v``
-     - Netlist with ``VDD`` and ``VSS`` on every cell, for LVS and power
-       simulation
-     - The final netlist
+   * - ``riomar_eps_supply.v``
+     - Netlist with ``VDD`` and ``VSS`` on every cell
+     - The final database
    * - ``riomar_eps_slow.spef``, ``riomar_eps_typ.spef``,
        ``riomar_eps_fast.spef``
      - Parasitics of each corner, with the partitions as instances
-     - Extraction of the routed top
+     - The sign-off run's extraction of each corner
    * - ``riomar_eps_func.sdc``, ``riomar_eps_shift.sdc``,
        ``riomar_eps_bist.sdc``
-     - Constraints of each mode
+     - Constraints of each mode, with the project's sourced files inlined
      - The sign-off constraints
-   * - ``spares.txt``
+   * - ``riomar_eps_slow_arrival.tcl`` and the typical and fast ones
+     - Late and early arrival of each clock at the mean register
+     - The final database in ``func``
+   * - ``riomar_eps_spares.txt``
      - Spare cells of the top and the four partitions
-     - The spare lists of both levels, in die coordinates
+     - The final databases of both levels, in die coordinates
+
+The mode constraints still source the helper of the sign-off command that
+places the port budgets at the mean register arrival. If you read them
+without it, set each budget from the arrival files instead. The
+``integration_slow.rpt`` and ``integration_fast.rpt`` reports time a
+wrapper that instantiates the block from its abstract and timing views
+alone: setup +0.507 ns and hold +0.545 ns at slow, +2.581 ns and +0.207 ns
+at fast, against +0.513 ns and +0.626 ns, +2.578 ns and +0.210 ns on the
+layout's own port paths. Hold from the views is the safer of the two,
+because a budget given as a number gets no credit for clock tree that it
+shares with the reference register.
 
 What was not checked
 --------------------
 
-* Coupling between the wires of the two levels. The top's parasitics see the
-  partitions only through their abstracts, so coupling to the partitions'
-  wires and TopMetal2 fill is left out of every timing figure.
+* Coupling between the wires of the two levels and to fill. No top signal
+  wire runs over a partition (``make overlap``). ``make coupling`` bounds
+  what flat timing leaves out on the 44 worst flat paths, counting the
+  partitions' TopMetal2 fill as grounded: the worst hold path keeps
+  +0.025 ns (``runs/riomar_eps-coupling-01.rst``). Metal fill on the lower
+  layers of both levels is seen by no extraction and is not bounded.
 * The partition's timing views against a flat run of the partition in the
   top. Their SPEF comes from the nominal extraction rules, so port arcs at
   the slow and fast corners may differ from sign-off's by a few picoseconds
@@ -340,11 +356,10 @@ What was not checked
 * Power at any corner but typical, glitch power (the activity comes from a
   run without cell delays), current density, and the drop at 1.25 times the
   power, which the limit allows for by scaling.
-* The drop with the block fed where the chip can reach it (see Supply).
-* The DAC bus against the pin in ``shift`` (see DAC bus).
 * Capture and pattern coverage of the chains. Only the flush was run.
 * Free tracks above each spare group for a metal-only change
   (``runs/riomar_eps-spares-01.rst``).
-* A checkout at another path, which gave the top a different netlist
-  (``runs/signoff-clean-01.rst``).
-* The sign-off's fault check, for which the project lists no fault.
+* The abstract against a chip-level router. The integration check reads it
+  and times the block from it, but no route to its pins was made.
+* The netlist with supplies, which was neither simulated nor compared by
+  LVS.

@@ -9,7 +9,7 @@ the block. The core clock is the DAC rate divided by 16, 133.33 MHz (7.5 ns).
 The block is built in IHP SG13G2 as four hardened partitions ``eps_part``
 (``u_part0`` to ``u_part3``), each with four sample lanes and four
 ``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAMs, under the top ``riomar_eps``. The
-block places 85,732 standard cells, 18,242 in each partition and 12,764 in the
+block places 85,302 standard cells, 18,242 in each partition and 12,334 in the
 top's own logic, against 82,000 planned (17,000 and 14,000). The cell count
 below gives the reasons.
 
@@ -574,8 +574,9 @@ With the measured partition of 1610.4 x 544.32 um, the 300.48 um column, a
 DAC output budget
 ~~~~~~~~~~~~~~~~~
 
-``dac_data`` has an output delay of 2.7 ns counted from the ``clk`` pin,
-because the serializer sits beside that corner. The DAC bank's clock
+``dac_data`` has an output delay of 2.7 ns counted from the ``clk`` pin in
+every mode, because the serializer sits beside that corner and takes the
+same divided clock. The DAC bank's clock
 latency, its clock-to-output and the wire to the pins must therefore fit in
 7.5 - 2.7 - 0.22 = 4.58 ns. With the bank padded to the tree's arrival, an
 insertion near 3 ns leaves about 1.5 ns for clock-to-output, the output
@@ -615,9 +616,8 @@ Cell count
 
 Placed cells are the standard cells of a level without decap and fill, as
 sign-off counts them (``placed_cells``). The partition figure is that of
-``runs/eps_part-signoff-03.rst`` and the top's that of
-``runs/riomar_eps-signoff-02.rst``, both reproduced by
-``runs/signoff-clean-01.rst``.
+``runs/eps_part-signoff-04.rst`` and the top's that of
+``runs/riomar_eps-signoff-03.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -634,18 +634,18 @@ sign-off counts them (``placed_cells``). The partition figure is that of
    * - ``riomar_eps``, own cells
      - 14,000
      - 7,431
-     - 12,764
+     - 12,334
    * - Block, 4 x partition + top
      - 82,000
      - 66,639
-     - 85,732
+     - 85,302
 
 The partition is 7% above its plan. Of its placed cells, 326 are clock
 buffers, 420 are hold cells (review item R9), 216 are spares and 82 are
 antenna diodes, and the rest are the synthesized logic with the flow's repair
 buffers.
 
-The top is 9% below its plan, because its function is registers and narrow
+The top is 12% below its plan, because its function is registers and narrow
 control. Of the 448 spill bits that cross it in every cycle, the crossbar
 registers the 16 returned sums (208 bits) and the 6 spill sums that pass
 lane 15 (72 bits). Only lanes 0, 4, 8 and 12 receive two sums and need an
@@ -653,10 +653,11 @@ adder, and the other lanes take one sum each. At eight taps the crossbar
 would hold 276 bits, carry 456 and need 12 adders. The DAC bank is 224
 registers with no logic in front of them. The ring node, the phase set-up
 and the request crossing hold 80% of the top's synthesized cells. The flow
-then adds 5,732 cells for repair, clock tree, hold, spares, ties and
-antennas.
+then adds repair buffers, the clock tree, spares, ties and antenna diodes.
 
-The table takes each unit's cells from the top's netlists in the build of
+The table takes each unit's cells from the top's synthesized netlist, which
+is the same in ``runs/signoff-clean-01.rst`` and
+``runs/riomar_eps-signoff-03.rst``, and from the final netlist of
 ``runs/signoff-clean-01.rst``. Registers keep their unit's instance name,
 but synthesis flattens the top, so every other cell is given to the unit
 whose registers its output cone reaches, or, when that cone ends only at
@@ -741,48 +742,57 @@ which for the final netlist comes within 34 um2 of the layout's own figure.
      - 138,188
      - 7,032
 
-The final netlist has fewer unit cells than the synthesized one because the
-flow removes 388 buffers and inverters of synthesis before placement and
-buffers the nets afresh. Its registers are scan flops, which are larger, so
-the unit cells take 160,162 um2 in all. The flow adds the rest of the placed
-cells:
+The final netlist of ``runs/signoff-clean-01.rst`` has fewer unit cells
+than the synthesized one because the flow removes 388 buffers and inverters
+of synthesis before placement and buffers the nets afresh. Its registers
+are scan flops, which are larger, so the unit cells take 160,162 um2 in all.
 
-.. list-table:: Cells that the flow adds to the top
+The flow's own report of the final top of
+``runs/riomar_eps-signoff-03.rst`` (``build/riomar_eps/final_cells.rpt``)
+counts its placed cells by class:
+
+.. list-table:: Placed cells of the top by class
    :header-rows: 1
    :widths: 50 25 25
 
    * - Class
      - Cells
      - Area (um2)
-   * - Repair buffers and inverters
-     - 2,483
-     - 19,706
+   * - Flops and latches
+     - 1,815
+     - 114,033
+   * - Logic
+     - 4,006
+     - 39,699
+   * - Inverters
+     - 2,212
+     - 13,510
+   * - Buffers
+     - 1,530
+     - 13,766
+   * - Clock buffers
+     - 421
+     - 6,955
    * - Spare cells (102 groups)
      - 1,224
      - 13,880
    * - Antenna diodes at the partition edges
      - 1,037
      - 5,645
-   * - Clock tree, with the trunk, taps and padding
-     - 467
-     - 8,041
-   * - Hold cells
-     - 431
-     - 6,218
    * - Tie cells
      - 83
      - 602
-   * - Lockup latches
-     - 7
-     - 203
+   * - Hold cells
+     - 6
+     - 64
    * - Total
-     - 5,732
-     - 54,296
+     - 12,334
+     - 208,153
 
-About 225 of the hold cells pad the DAC bus against a bound that the flow
-constraints no longer set (``runs/riomar_eps-signoff-02.rst``), so a rebuild
-should need fewer. Decap (186,387 cells) and fill (5,371 cells) are not
-counted.
+The layout of ``runs/signoff-clean-01.rst`` had 431 hold cells, of which
+about 425 padded the DAC bus against the flat mean register clock. The bus
+now counts from the clock pin in every mode, so that padding is gone.
+Decap (186,873 cells) and fill (5,399 cells) are not counted.
 
 IR shares
 ~~~~~~~~~
