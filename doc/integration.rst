@@ -327,9 +327,9 @@ analysis of the block needs as well.
      - Spare cells of the top and the four partitions
      - The final databases of both levels, in die coordinates
 
-The mode constraints still source the helper of the sign-off command that
-places the port budgets at the mean register arrival. If you read them
-without it, set each budget from the arrival files instead. The
+The mode constraints still source the sign-off command's SDC procedures,
+which place the port budgets at the mean register arrival. If you read the
+constraints without them, set each budget from the arrival files instead. The
 ``integration_slow.rpt`` and ``integration_fast.rpt`` reports time a
 wrapper that instantiates the block from its abstract and timing views
 alone: setup +0.507 ns and hold +0.545 ns at slow, +2.581 ns and +0.207 ns
