@@ -227,6 +227,15 @@ area, and the die area where a run reached GDS.
      - 2 tracks, 1 edge
      - 0
      - 6,342,497 die
+   * - ``release-01``
+     - both
+     - fresh clone, ``make signoff`` with the release bars and ``make handoff``, PASS
+     - +0.512
+     - 0
+     - +0.061 flat
+     - 2 tracks, 1 edge
+     - 0
+     - 6,342,497 die
 
 ``signoff.csv`` holds the figures of each level's last whole sign-off run
 with ``--record``.
