@@ -236,6 +236,15 @@ area, and the die area where a run reached GDS.
      - 2 tracks, 1 edge
      - 0
      - 6,342,497 die
+   * - ``release-02``
+     - both
+     - fresh clone of the tag ``v1.0``, same as ``release-01``, PASS
+     - +0.512
+     - 0
+     - +0.061 flat
+     - 2 tracks, 1 edge
+     - 0
+     - 6,342,497 die
 
 ``signoff.csv`` holds the figures of each level's last whole sign-off run
 with ``--record``.
