@@ -238,7 +238,7 @@ area, and the die area where a run reached GDS.
      - 6,342,497 die
    * - ``release-02``
      - both
-     - fresh clone of the tag ``v1.0``, same as ``release-01``, PASS
+     - fresh clone of the release commit ``11ab509``, same as ``release-01``, PASS
      - +0.512
      - 0
      - +0.061 flat

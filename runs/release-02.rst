@@ -1,7 +1,7 @@
-Release 1.0, rebuilt from its tag
-=================================
+Release 1.0, rebuilt from its commit
+====================================
 
-The tag ``v1.0`` (commit ``11ab509``) was cloned into another new folder
+The release commit ``11ab509`` was cloned into another new folder
 (``/var/cache/riomar/release2/another-folder-for-the-tag/riomar-eps-v1.0``)
 with ``build`` linked to an empty folder, and built on 8 threads with the
 same commands as ``release-01``::
