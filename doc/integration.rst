@@ -307,8 +307,8 @@ analysis of the block needs as well.
      - Each written in its own session from the final database, that
        corner's SPEF and constraints without driving cells on the inputs
    * - ``riomar_eps.v``
-     - Netlist without supply pins
-     - The final netlist
+     - Netlist without supply pins, with the antenna diodes
+     - The final database, less the fill and decap cells
    * - ``riomar_eps_supply.v``
      - Netlist with ``VDD`` and ``VSS`` on every cell
      - The final database
@@ -316,27 +316,76 @@ analysis of the block needs as well.
        ``riomar_eps_fast.spef``
      - Parasitics of each corner, with the partitions as instances
      - The sign-off run's extraction of each corner
-   * - ``riomar_eps_func.sdc``, ``riomar_eps_shift.sdc``,
-       ``riomar_eps_bist.sdc``
-     - Constraints of each mode, with the project's sourced files inlined
-     - The sign-off constraints
+   * - ``riomar_eps_func_slow.sdc`` and the eight others of the modes
+       ``func``, ``shift`` and ``bist`` at ``slow``, ``typ`` and ``fast``
+     - Constraints of each mode and corner in plain SDC
+     - The sign-off constraints, with the mean register arrival of that
+       mode and corner written as a number
    * - ``riomar_eps_slow_arrival.tcl`` and the typical and fast ones
-     - Late and early arrival of each clock at the mean register
+     - Late and early arrival of each clock at the mean register, which
+       the integration check reads
      - The final database in ``func``
    * - ``riomar_eps_spares.txt``
      - Spare cells of the top and the four partitions
      - The final databases of both levels, in die coordinates
 
-The mode constraints still source the sign-off command's SDC procedures,
-which place the port budgets at the mean register arrival. If you read the
-constraints without them, set each budget from the arrival files instead. The
-``integration_slow.rpt`` and ``integration_fast.rpt`` reports time a
+The netlist keeps the antenna diodes, 1,037 at the top and 82 in each
+partition, because the SPEF loads their nets with them. A netlist without
+them timed the partitions' scan outputs up to 9 ps off sign-off at the slow
+corner.
+
+The ``integration_slow.rpt`` and ``integration_fast.rpt`` reports time a
 wrapper that instantiates the block from its abstract and timing views
 alone: setup +0.507 ns and hold +0.545 ns at slow, +2.581 ns and +0.207 ns
 at fast, against +0.513 ns and +0.626 ns, +2.578 ns and +0.210 ns on the
 layout's own port paths. Hold from the views is the safer of the two,
-because a budget given as a number gets no credit for clock tree that it
-shares with the reference register.
+because the wrapper counts an output's setup budget from the early arrival
+and its hold budget from the late one, where sign-off takes the late and
+the early one.
+
+Constraints
+~~~~~~~~~~~
+
+You get one SDC file for each mode and corner, nine for each level. They
+hold standard SDC commands only, so your timer reads them without any
+script of the project. Most port budgets count from the mean clock arrival at the
+block's registers (see Other ports). That arrival comes from the built
+trees and differs by corner, by 1.66 ns for the top's ``clk`` between slow
+and fast, so each file holds it as a number for its own corner. Read each
+file with the Liberty and SPEF of its corner only. A comment at its head names
+the reference register of each clock and gives its late and early arrival.
+
+The arrivals are read in a session of the same mode and corner that holds
+the final layout, the sign-off SPEF of the corner and the project's own
+constraints, so they are the ones that sign-off counted from. The timer
+adds the late arrival to an input's ``-max`` budget and the early one to
+its ``-min`` budget, and it takes them off an output's ``-max`` and
+``-min`` budgets in the same way. The files give each budget with its
+arrival already added or taken off. Every exception and case analysis
+keeps the reason that stands beside it in the project's constraints.
+
+``make handoff`` reads each file as you would. A fresh OpenSTA session
+reads the kit's standard-cell and SRAM Liberty of the corner, the
+partition's timing view at the top, the hand-off netlist and SPEF and the
+file, and nothing else. It times every path that starts or ends at a port
+and compares each port path of the sign-off run with its own slack for the
+same start and end. The check fails on a difference over 5 ps, on any
+message from the files it reads, on constraints that leave a procedure or
+variable behind, and on a free port without a timed path. Its reports are
+``sdc_check_<mode>_<corner>.rpt`` in each level's folder. All 18 passed on
+the layouts of ``runs/riomar_eps-signoff-03.rst`` and
+``runs/eps_part-signoff-04.rst``.
+
+==============  =======  =============================  ===========================
+Level           Mode     Sign-off port paths compared   Largest difference (ps)
+==============  =======  =============================  ===========================
+``riomar_eps``  func     1,030 at each corner           0.004
+``riomar_eps``  shift    2,576 at each corner           0.004
+``riomar_eps``  bist     1,030 at each corner           0.004
+``eps_part``    func     4,372 slow, 4,371 typ, fast    0.001
+``eps_part``    shift    4,372 slow, 4,371 typ, fast    0.008
+``eps_part``    bist     4,372 slow, 4,371 typ, fast    0.001
+==============  =======  =============================  ===========================
 
 What was not checked
 --------------------
@@ -359,6 +408,8 @@ What was not checked
 * Capture and pattern coverage of the chains. Only the flush was run.
 * Free tracks above each spare group for a metal-only change
   (``runs/riomar_eps-spares-01.rst``).
+* The plain constraints in any timer other than OpenSTA, whose handling of
+  a reference register they reproduce.
 * The abstract against a chip-level router. The integration check reads it
   and times the block from it, but no route to its pins was made.
 * The netlist with supplies, which was neither simulated nor compared by

@@ -7,11 +7,13 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift bist
 HANDOFF_KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds
 
+HANDOFF_MODE_CORNERS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _supply.v _spares.txt \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef _$(corner)_arrival.tcl) \
-  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+  $(foreach mode_corner,$(HANDOFF_MODE_CORNERS),_$(mode_corner).sdc))
 handoff_reports = $(addprefix $(HANDOFF)/$(1)/,views_check.rpt gds_check.rpt integration_slow.rpt integration_fast.rpt \
-  port_paths_slow.rpt port_paths_fast.rpt)
+  port_paths_slow.rpt port_paths_fast.rpt $(foreach mode_corner,$(HANDOFF_MODE_CORNERS),sdc_check_$(mode_corner).rpt))
 
 .PHONY: handoff handoff-eps_part handoff-riomar_eps
 handoff: handoff-eps_part handoff-riomar_eps $(HANDOFF)/contents.txt
@@ -19,15 +21,13 @@ handoff-eps_part: $(call handoff_views,eps_part) $(call handoff_reports,eps_part
 handoff-riomar_eps: $(call handoff_views,riomar_eps) $(call handoff_reports,riomar_eps)
 
 # Copy what the levels' rules already make
-HANDOFF_COPIES := $(HANDOFF_PART)/eps_part.gds $(HANDOFF_PART)/eps_part.lef $(HANDOFF_PART)/eps_part.v \
-  $(HANDOFF_PART)/views_check.rpt $(HANDOFF_TOP)/riomar_eps.gds $(HANDOFF_TOP)/riomar_eps.v
+HANDOFF_COPIES := $(HANDOFF_PART)/eps_part.gds $(HANDOFF_PART)/eps_part.lef $(HANDOFF_PART)/views_check.rpt \
+  $(HANDOFF_TOP)/riomar_eps.gds
 
 $(HANDOFF_PART)/eps_part.gds: $(PART_VIEWS)/eps_part.gds
 $(HANDOFF_PART)/eps_part.lef: $(PART_VIEWS)/eps_part.lef
-$(HANDOFF_PART)/eps_part.v: $(PART)/final.v
 $(HANDOFF_PART)/views_check.rpt: $(PART)/views_check.rpt
 $(HANDOFF_TOP)/riomar_eps.gds: $(TOP)/final.gds
-$(HANDOFF_TOP)/riomar_eps.v: $(TOP)/final.v
 
 $(HANDOFF_COPIES):
 	@mkdir -p $(@D)
@@ -38,15 +38,6 @@ $(HANDOFF_PART)/eps_part_%.lib: $(PART_VIEWS)/eps_part_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Inline the files that each mode's constraints source
-$(HANDOFF_PART)/%.sdc: constraints/%.sdc $(wildcard constraints/eps_part_*.sdc) flow/handoff/inline_sdc.py
-	@mkdir -p $(@D)
-	python3 flow/handoff/inline_sdc.py $< $@
-
-$(HANDOFF_TOP)/%.sdc: constraints/%.sdc $(wildcard constraints/riomar_eps_*.sdc) flow/handoff/inline_sdc.py
-	@mkdir -p $(@D)
-	python3 flow/handoff/inline_sdc.py $< $@
-
 # Take each corner's parasitics from the level's sign-off run, which
 # extracted them with that corner's rules
 define handoff_spef
@@ -55,6 +46,19 @@ $(HANDOFF)/$(1)/$(1)_$(2).spef: $(call check_spef,build/signoff/$(1),$(2))
 	cp $$< $$@
 endef
 $(foreach level,eps_part riomar_eps,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(level),$(corner)))))
+
+# Write each level's netlist without supply pins
+# It keeps the antenna diodes, which the flow's own netlist leaves out,
+# because the SPEF loads their nets with them.
+$(HANDOFF_PART)/eps_part.v: $(PART_RESULTS)/6_final.odb flow/handoff/netlist.tcl
+	@mkdir -p $(@D)
+	$(PART_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/netlist.tcl RUN_LOG_NAME_STEM=handoff_netlist \
+	  HANDOFF_NETLIST=$(abspath $@)
+
+$(HANDOFF_TOP)/riomar_eps.v: $(TOP_RESULTS)/6_final.odb flow/handoff/netlist.tcl
+	@mkdir -p $(@D)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff/netlist.tcl RUN_LOG_NAME_STEM=handoff_netlist \
+	  HANDOFF_NETLIST=$(abspath $@)
 
 # Write each level's final netlist with supply pins
 $(HANDOFF_PART)/eps_part_supply.v: $(PART_RESULTS)/6_final.odb flow/handoff/supply_netlist.tcl
@@ -175,6 +179,63 @@ $(HANDOFF_TOP)/port_paths_%.rpt: $(TOP_RESULTS)/6_final.odb $(HANDOFF_TOP)/rioma
 	  PORT_SPEF=$(abspath $(HANDOFF_TOP)/riomar_eps_$*.spef) PORT_SDC=$(abspath constraints/riomar_eps_func.sdc) \
 	  REPORT_FILE=$(abspath $@)
 
+# Plain constraints of each mode and corner
+#
+# Most port budgets count from the mean register clock arrival through the
+# sign-off command's SDC procedures, which a chip session does not have. A
+# session of each mode and corner reads the level as the sign-off run does
+# and writes the arrival of each budget's reference register, and
+# plain_sdc.py writes the budgets with that arrival as a number. OpenROAD
+# runs that session, because in the router the procedures choose other
+# reference registers (tools/README.rst).
+HANDOFF_REFERENCE := $(HANDOFF)/reference
+HANDOFF_LAYOUT_eps_part := $(PART)/final.def
+HANDOFF_LAYOUT_riomar_eps := $(TOP)/final.def
+HANDOFF_LEFS_eps_part = $(PART_LEFS)
+HANDOFF_LEFS_riomar_eps = $(TOP_LEFS)
+HANDOFF_LIBERTY_eps_part = $(call check_liberty,$(1))
+HANDOFF_LIBERTY_riomar_eps = $(call check_liberty,$(1)) $(TOP_PART_VIEWS)/eps_part_$(1).lib
+
+# $(call handoff_sdc,level,mode,corner)
+define handoff_sdc
+$(HANDOFF_REFERENCE)/$(1)_$(2)_$(3)_reference.tsv: $(HANDOFF_LAYOUT_$(1)) $(call check_spef,build/signoff/$(1),$(3)) \
+  $(call HANDOFF_LIBERTY_$(1),$(3)) $(HANDOFF_LEFS_$(1)) $(wildcard constraints/$(1)_*.sdc) flow/handoff/reference_arrival.tcl
+	@mkdir -p $$(@D)
+	REFERENCE_LIBERTY="$(call HANDOFF_LIBERTY_$(1),$(3))" REFERENCE_LEFS="$(HANDOFF_LEFS_$(1))" \
+	  REFERENCE_DEF=$(HANDOFF_LAYOUT_$(1)) REFERENCE_SPEF=$(call check_spef,build/signoff/$(1),$(3)) \
+	  REFERENCE_SDC=constraints/$(1)_$(2).sdc REFERENCE_MODE=$(2) REFERENCE_CORNER=$(3) REFERENCE_FILE=$$@ \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit flow/handoff/reference_arrival.tcl 2>&1 \
+	  | tee $$(basename $$@).log | grep -E '^(reference arrival|Error|\[ERROR)'
+
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc $(wildcard constraints/$(1)_*.sdc) \
+  $(HANDOFF_REFERENCE)/$(1)_$(2)_$(3)_reference.tsv flow/handoff/plain_sdc.py
+	@mkdir -p $$(@D)
+	python3 flow/handoff/plain_sdc.py $$< $(HANDOFF_REFERENCE)/$(1)_$(2)_$(3)_reference.tsv $(3) $$@
+
+$(HANDOFF)/$(1)/sdc_check_$(2)_$(3).rpt: $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc $(call handoff_netlist_inputs,$(1),$(3)) \
+  $(call handoff_signoff_table,$(1),$(2),$(3)) flow/handoff/port_slacks.tcl flow/handoff/compare_port_slacks.py
+	$$(call sdc_check,$(1),$(2),$(3),$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc,$$@)
+endef
+
+# Time every port path of a level from its hand-off files alone, as the chip
+# would, with the kit's Liberty and the level's netlist, SPEF and plain
+# constraints, and hold each slack to the sign-off run's:
+# $(call sdc_check,level,mode,corner,constraints,report)
+handoff_liberty = $(PLATFORM_DIR)/lib/$(TOP_VIEW_CELLS_$(2)).lib $(PLATFORM_DIR)/lib/$(SRAM)_$(TOP_VIEW_SRAM_$(2)).lib \
+  $(if $(filter riomar_eps,$(1)),$(HANDOFF_PART)/eps_part_$(2).lib)
+handoff_netlist_inputs = $(call handoff_liberty,$(1),$(2)) $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(2).spef
+handoff_signoff_table = build/signoff/$(1)/timing/$(2)/$(CHECK_CORNER_$(3))/sta.tsv
+sdc_check = (python3 flow/handoff/compare_port_slacks.py --signoff $(call handoff_signoff_table,$(1),$(2),$(3)) \
+    --pairs $(basename $(5)).pairs && \
+  SLACK_LIBERTY="$(call handoff_liberty,$(1),$(3))" SLACK_NETLIST=$(HANDOFF)/$(1)/$(1).v SLACK_TOP=$(1) \
+    SLACK_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef SLACK_SDC=$(4) SLACK_PAIRS=$(basename $(5)).pairs \
+    SLACK_TABLE=$(basename $(5)).slacks sta -no_init -no_splash -threads $(THREADS) -exit flow/handoff/port_slacks.tcl && \
+  python3 flow/handoff/compare_port_slacks.py --signoff $(call handoff_signoff_table,$(1),$(2),$(3)) \
+    --session $(basename $(5)).slacks --report $(5) --title "$(1) $(2) $(3)") 2>&1 | tee $(basename $(5)).log
+
+$(foreach level,eps_part riomar_eps,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
 # List every file with its size and checksum
 HANDOFF_FILES = $(call handoff_views,eps_part) $(call handoff_reports,eps_part) \
   $(call handoff_views,riomar_eps) $(call handoff_reports,riomar_eps)
@@ -188,7 +249,8 @@ $(HANDOFF)/contents.txt: $(HANDOFF_FILES)
 # Plant a fault in a view or a check's input, and expect the check to fail
 HANDOFF_FAULTS := $(HANDOFF)/faults
 HANDOFF_FAULT_TARGETS := handoff-fault-pin handoff-fault-port handoff-fault-view handoff-fault-unreadable \
-  handoff-fault-link handoff-fault-connection handoff-fault-spares handoff-fault-gds
+  handoff-fault-link handoff-fault-connection handoff-fault-spares handoff-fault-gds handoff-fault-procedure \
+  handoff-fault-budget
 
 # Run a planted fault: $(call handoff_expect,fault,command,expected words)
 handoff_expect = ($(2)) > $(HANDOFF_FAULTS)/$(1).log 2>&1; status=$$?; \
@@ -273,3 +335,22 @@ handoff-fault-gds: $(HANDOFF_TOP)/riomar_eps.gds
 	  -rd kit=$(TOP_PART_VIEWS)/eps_part.gds > $(HANDOFF_FAULTS)/empty_partitions.log 2>&1
 	@$(call handoff_expect,$@,$(MAKE) --no-print-directory $(HANDOFF_FAULTS)/gds_check.rpt \
 	  HANDOFF_TOP=$(HANDOFF_FAULTS) HANDOFF_TOP_GDS=$(HANDOFF_FAULTS)/empty_partitions.gds,cell eps_part is placed)
+
+# Call the mean arrival procedure in the top's plain constraints, as the
+# project's own constraints do
+handoff-fault-procedure: $(HANDOFF_TOP)/riomar_eps_func_slow.sdc $(call handoff_netlist_inputs,riomar_eps,slow)
+	@mkdir -p $(HANDOFF_FAULTS)
+	@sed 's/^set_input_delay -clock clk -max [0-9.]* \[get_ports start\]$$/set_input_delay {*}[at_mean_arrival clk] -max 4.1 [get_ports start]/' \
+	  $< > $(HANDOFF_FAULTS)/procedure.sdc
+	@! cmp -s $< $(HANDOFF_FAULTS)/procedure.sdc
+	@$(call handoff_expect,$@,$(call sdc_check,riomar_eps,func,slow,$(HANDOFF_FAULTS)/procedure.sdc, \
+	  $(HANDOFF_FAULTS)/procedure.rpt),invalid command name "at_mean_arrival")
+
+# Give the start strobe 0.5 ns more of the top's input budget
+handoff-fault-budget: $(HANDOFF_TOP)/riomar_eps_func_slow.sdc $(call handoff_netlist_inputs,riomar_eps,slow)
+	@mkdir -p $(HANDOFF_FAULTS)
+	@awk '/^set_input_delay -clock clk -max [0-9.]* \[get_ports start\]$$/ { $$5 = sprintf("%.6f", $$5 + 0.5) } { print }' \
+	  $< > $(HANDOFF_FAULTS)/late_start.sdc
+	@! cmp -s $< $(HANDOFF_FAULTS)/late_start.sdc
+	@$(call handoff_expect,$@,$(call sdc_check,riomar_eps,func,slow,$(HANDOFF_FAULTS)/late_start.sdc, \
+	  $(HANDOFF_FAULTS)/late_start.rpt),from start to .* -500.0 ps)
