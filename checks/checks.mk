@@ -4,7 +4,8 @@ include $(TOOLS_DIR)sim.mk
 include $(TOOLS_DIR)timer.mk
 
 CHECKS ?= build/checks
-CHECK_TARGETS := scan-shift reset-x mbist-final flat-timing clock-tree decap utilization power overlap coupling
+CHECK_TARGETS := scan-shift reset-x mbist-final flat-timing clock-tree decap utilization power overlap coupling \
+  fill-bound
 
 # Remake every check on each request
 # No check lists a file of the flow as a prerequisite, so that a check never
@@ -291,6 +292,146 @@ coupling: $(COUPLING_SLACKS)
 	  $(call judge,coupling,$(COUPLING)/bound.log,coupling: PASS,$(COUPLING)/bound.verdict)
 	@cat $(COUPLING)/bound.verdict
 
+# Metal fill on the lower layers
+#
+# Both levels draw fill on Metal2 to TopMetal1 in the GDS alone, so no
+# extraction sees it. Each wire of every net is bounded by the fill drawn
+# beside, over and under it, taken as grounded, and every endpoint of each
+# level on its own (the top with the partition's timing views) and of flat
+# timing is timed again with the raised parasitics on the late side only.
+# Setup then raises launch clock and data, hold the capture clock, and the
+# common clock cancels. Every endpoint must keep a slack of at least zero.
+# The paths of the endpoints that keep the least are also timed with only
+# their own nets raised, as the coupling bound does.
+FILL := $(CHECKS)/fill
+FILL_LEVELS ?= eps_part riomar_eps flat
+FILL_MODES ?= $(FLAT_MODES)
+FILL_COUNT ?= 20
+FILL_LIMIT ?= 200
+FILL_RUNS = $(foreach level,$(FILL_LEVELS),$(foreach mode,$(FILL_MODES),\
+  $(foreach corner,$(FLAT_CORNERS),$(level)-$(mode)-$(corner))))
+fill_level = $(word 1,$(subst -, ,$*))
+fill_mode = $(word 2,$(subst -, ,$*))
+fill_corner = $(word 3,$(subst -, ,$*))
+
+# Fill rules and layouts of each design, and the top's fill around the partition
+FILL_MAP ?= $(PLATFORM_DIR)/sg13g2.map
+FILL_RULES_eps_part ?= flow/eps_part/metal_fill.json
+FILL_RULES_riomar_eps ?= flow/riomar_eps/metal_fill.json
+FILL_GDS_eps_part ?= $(PART)/final.gds
+FILL_GDS_riomar_eps ?= $(TOP)/final.gds
+FILL_DEF_eps_part = $(CHECK_PART_DEF)
+FILL_DEF_riomar_eps = $(CHECK_TOP_DEF)
+FILL_LEFS_eps_part = $(PART_LEFS)
+FILL_LEFS_riomar_eps = $(OVERLAP_LEFS)
+FILL_OUTER_eps_part = --outer $(FILL_RULES_riomar_eps)
+FILL_SIGNOFF_eps_part = $(CHECK_PART_SIGNOFF)
+FILL_SIGNOFF_riomar_eps = $(CHECK_TOP_SIGNOFF)
+
+# Designs whose nets each level times, its own first
+FILL_DESIGN_eps_part := eps_part
+FILL_DESIGN_riomar_eps := riomar_eps
+FILL_DESIGN_flat := riomar_eps eps_part
+FILL_DESIGNS = $(sort $(foreach level,$(FILL_LEVELS),$(FILL_DESIGN_$(level))))
+fill_design = $(firstword $(FILL_DESIGN_$(fill_level)))
+
+# Timing sessions of each level, the top with the partition's views
+FILL_TOP_eps_part := eps_part
+FILL_TOP_riomar_eps := riomar_eps
+FILL_TOP_flat = $(FLAT_LEVEL)
+FILL_NETLISTS_eps_part = $(CHECK_PART_SIGNOFF)/layout/final.v
+FILL_NETLISTS_riomar_eps = $(CHECK_TOP_SIGNOFF)/layout/final.v
+FILL_NETLISTS_flat = $(FLAT_NETLISTS)
+FILL_BLOCKS_flat = $(FLAT_BLOCKS)
+fill_views_riomar_eps = $(PART_VIEWS)/eps_part_$(1).lib
+fill_liberty = $(call check_liberty,$(fill_corner)) $(call fill_views_$(fill_level),$(fill_corner))
+fill_sdc = $(if $(filter flat,$(fill_level)),$(call flat_sdc,$(fill_mode)),constraints/$(fill_level)_$(fill_mode).sdc)
+fill_spef = $(call check_spef,$(FILL_SIGNOFF_$(fill_design)),$(fill_corner))
+fill_block_spef = $(call check_spef,$(FILL_SIGNOFF_eps_part),$(fill_corner))
+fill_raised = $(FILL)/raised_$(1)-$(fill_corner).spef
+fill_environment = FLAT_LIBERTY="$(fill_liberty)" FLAT_NETLISTS="$(FILL_NETLISTS_$(fill_level))" \
+  FLAT_TOP=$(FILL_TOP_$(fill_level)) FLAT_TOP_SPEF=$(fill_spef) FLAT_BLOCKS="$(FILL_BLOCKS_$(fill_level))" \
+  FLAT_BLOCK_SPEF=$(fill_block_spef) FLAT_SDC=$(fill_sdc) FLAT_MODE=$(fill_mode) FLAT_CORNER=$(fill_corner) \
+  CHECK_NAME=fill-bound
+fill_inputs = $(FILL_NETLISTS_$(fill_level)) $(fill_liberty) $(fill_spef) $(fill_sdc) \
+  $(if $(FILL_BLOCKS_$(fill_level)),$(fill_block_spef))
+FILL_TABLES = $(foreach design,$(FILL_DESIGNS),$(FILL)/layers_$(design).tsv)
+FILL_CACHE ?=
+
+# Check each design's fill and solve what fill adds per length of wire
+$(FILL_TABLES) &: check-always
+	$(call need,fill-bound,$(COUPLING_STACK) $(COUPLING_RULES) $(FILL_MAP) \
+	  $(foreach design,$(FILL_DESIGNS),$(FILL_RULES_$(design)) $(FILL_GDS_$(design))))
+	@mkdir -p $(FILL)
+	@rm -f $(FILL_TABLES)
+	@echo "fill-bound: fill of $(FILL_DESIGNS) and its cross sections"
+	@OPENBLAS_NUM_THREADS=1 python3 checks/fill_bound.py tables --stack $(COUPLING_STACK) --patterns $(COUPLING_RULES) \
+	  --map $(FILL_MAP) --threads $(THREADS) $(if $(FILL_CACHE),--cache $(FILL_CACHE)) \
+	  $(foreach design,$(FILL_DESIGNS),--level $(design) $(FILL_GDS_$(design)) $(FILL_RULES_$(design)) \
+	  $(FILL)/layers_$(design).tsv) 2>&1 | tee $(FILL)/layers.log
+
+# Write every signal net's wires, and bound each by the fill drawn around it
+$(FILL)/shapes_%.tsv: check-always
+	$(call need,fill-bound,$(FILL_DEF_$*) $(FILL_LEFS_$*))
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "fill-bound: wires of every net in $(FILL_DEF_$*)"
+	@SHAPES_LEFS="$(FILL_LEFS_$*)" SHAPES_DEF=$(FILL_DEF_$*) SHAPES_NETS=all SHAPES_OUT=$@ \
+	  $(call timer_session,checks/net_shapes.tcl) 2>&1 | tee $(@:.tsv=.log)
+	@test -s $@ || { echo "fill-bound: FAIL $@ was not written"; exit 1; }
+
+$(FILL)/bound_%.tsv: $(FILL)/layers_%.tsv $(FILL)/shapes_%.tsv
+	@echo "fill-bound: bound of every net of $* from the fill in $(FILL_GDS_$*)"
+	@python3 checks/fill_bound.py measure --name $* --table $< --gds $(FILL_GDS_$*) --rules $(FILL_RULES_$*) \
+	  --map $(FILL_MAP) --shapes $(FILL)/shapes_$*.tsv $(FILL_OUTER_$*) --threads $(THREADS) --out $@ 2>&1 \
+	  | tee $(@:.tsv=.log)
+
+# Raise every net of each design's sign-off parasitics at each corner
+FILL_BOUNDS = $(foreach design,$(FILL_DESIGNS),$(FILL)/bound_$(design).tsv)
+FILL_RAISED = $(foreach design,$(FILL_DESIGNS),$(foreach corner,$(FLAT_CORNERS),\
+  $(FILL)/raised_$(design)-$(corner).spef))
+
+$(FILL_RAISED) &: $(FILL_BOUNDS)
+	$(call need,fill-bound,$(foreach design,$(FILL_DESIGNS),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call check_spef,$(FILL_SIGNOFF_$(design)),$(corner)))))
+	@$(foreach design,$(FILL_DESIGNS),$(foreach corner,$(FLAT_CORNERS),python3 checks/fill_bound.py raise \
+	  --bound $(FILL)/bound_$(design).tsv --spef $(call check_spef,$(FILL_SIGNOFF_$(design)),$(corner)) \
+	  --out $(FILL)/raised_$(design)-$(corner).spef &&)) true
+
+# Time every endpoint with the late side raised, and write the paths that keep the least
+$(FILL)/screen_%.tsv: $(FILL_RAISED) check-always
+	$(call need,fill-bound,$(fill_inputs))
+	@rm -f $@
+	@echo "fill-bound: every endpoint of $(fill_level) raised, $(fill_mode) mode at the $(fill_corner) corner"
+	@$(fill_environment) FILL_CHECK=$(COUPLING_CHECK_$(fill_corner)) FILL_COUNT=$(FILL_COUNT) FILL_LIMIT=$(FILL_LIMIT) \
+	  FILL_RAISED_TOP=$(call fill_raised,$(fill_design)) FILL_RAISED_BLOCK=$(call fill_raised,eps_part) \
+	  FILL_SCREEN=$@ FILL_PATHS=$(FILL)/paths_$*.tsv $(call timer_session,checks/fill_screen.tcl) 2>&1 \
+	  | tee $(@:.tsv=.log)
+	@test -s $@ || { echo "fill-bound: FAIL $@ was not written"; exit 1; }
+
+# Time the chosen paths again with their own nets raised
+$(FILL)/plan_%.tsv: $(FILL)/screen_%.tsv $(FILL_BOUNDS)
+	@echo "fill-bound: bound of each chosen path of $(fill_level), $(fill_mode) mode at the $(fill_corner) corner"
+	@python3 checks/fill_bound.py prepare --paths $(FILL)/paths_$*.tsv --top-spef $(fill_spef) \
+	  --top-bound $(FILL)/bound_$(fill_design).tsv \
+	  $(if $(FILL_BLOCKS_$(fill_level)),--blocks "$(FILL_BLOCKS_$(fill_level))" --block-spef $(fill_block_spef) \
+	  --block-bound $(FILL)/bound_eps_part.tsv) \
+	  --out $(FILL)/$* --plan $@ --details $(FILL)/details_$*.tsv 2>&1 | tee $(@:.tsv=.log)
+
+$(FILL)/slack_%.txt: $(FILL)/plan_%.tsv
+	@echo "fill-bound: timing the chosen paths of $(fill_level), $(fill_mode) mode at the $(fill_corner) corner"
+	@$(fill_environment) COUPLING_PLAN=$< COUPLING_SLACKS=$@ $(call timer_session,checks/coupling_rerun.tcl) 2>&1 \
+	  | tee $(@:.txt=.log)
+	@test -s $@ || { echo "fill-bound: FAIL $@ was not written"; exit 1; }
+
+fill-bound: $(FILL_DESIGNS:%=$(FILL)/shapes_%.tsv) $(FILL_RUNS:%=$(FILL)/screen_%.tsv) \
+  $(FILL_RUNS:%=$(FILL)/plan_%.tsv) $(FILL_RUNS:%=$(FILL)/slack_%.txt)
+	@python3 checks/fill_bound.py report --runs $(FILL_RUNS) --screens $(FILL_RUNS:%=$(FILL)/screen_%.tsv) \
+	  --plans $(FILL_RUNS:%=$(FILL)/plan_%.tsv) --slacks $(FILL_RUNS:%=$(FILL)/slack_%.txt) \
+	  --details $(FILL_RUNS:%=$(FILL)/details_%.tsv) --out $(FILL)/bound.rpt 2>&1 | tee $(FILL)/bound.log; \
+	  $(call judge,fill-bound,$(FILL)/bound.log,fill-bound: PASS,$(FILL)/bound.verdict)
+	@cat $(FILL)/bound.verdict
+
 # Partition utilization at the floorplan, by the floorplan check on the final layout
 UTILIZATION_FLOORPLAN ?= $(PART_RESULTS)/2_floorplan.odb.def
 UTILIZATION_INPUTS = $(UTILIZATION_FLOORPLAN) $(CHECK_PART_DEF) $(PART)/scan_chains.rpt flow/eps_part/config.mk \
@@ -399,7 +540,7 @@ power-riomar_eps: $(POWER)/riomar_eps_full_rate.sum $(POWER)/riomar_eps_scan_shi
 # fails with the expected words.
 FAULTS := $(CHECKS)/faults
 FAULT_TARGETS := fault-scan-shift fault-reset-x fault-mbist-final fault-flat-timing fault-clock-tree fault-decap \
-  fault-utilization fault-power fault-overlap fault-coupling
+  fault-utilization fault-power fault-overlap fault-coupling fault-fill-bound
 PLANT = python3 checks/plant_fault.py
 
 .PHONY: checks-faults $(FAULT_TARGETS)
@@ -476,3 +617,43 @@ fault-coupling:
 	@mkdir -p $(FAULTS)
 	@$(PLANT) permittivity --value 41 $(COUPLING_STACK) $(FAULTS)/dense_oxide.itf
 	@$(call expect_failure,$@,coupling COUPLING_STACK=$(FAULTS)/dense_oxide.itf,coupling: FAIL)
+
+# Redraw the partition's Metal4 fill at the layer's least spacing of 0.21 um
+# (M4.b) in a copy of its GDS, and bound the partition alone with its own
+# fill and with the redrawn one. Each run must reach its verdict, and the
+# redrawn fill must raise some net's bound and take slack from some
+# endpoint. The second run reuses the cross sections of the first that the
+# changed rule leaves alone.
+FAULT_FILL := $(FAULTS)/fault-fill-bound
+FAULT_FILL_BASE := $(FAULTS)/fill-bound-base
+FAULT_FILL_GDS := $(FAULTS)/close_fill.gds
+FAULT_FILL_RUN = FILL_LEVELS=eps_part FILL_MODES=func FILL_COUNT=5 FILL_CACHE=$(abspath $(FAULTS))/fill_solutions.tsv
+FAULT_FILL_RUNS = $(foreach mode,func,$(foreach corner,$(FLAT_CORNERS),eps_part-$(mode)-$(corner)))
+fill_verdict = grep -m1 '^fill-bound: PASS\|^fill-bound: FAIL [0-9]* of' $(1) \
+  || { echo "fault-fill-bound: FAIL the bound of eps_part reached no verdict, see $(1)"; exit 1; }
+
+fault-fill-bound:
+	$(call need,fault-fill-bound,$(FILL_GDS_eps_part) $(FILL_RULES_eps_part))
+	@mkdir -p $(FAULTS)
+	@rm -f $(FAULTS)/fill_solutions.tsv
+	@$(PLANT) fill-spacing --layer Metal4 --space 0.21 $(FILL_RULES_eps_part) $(FAULTS)/close_fill.json
+	@$(PLANT) fill-spacing --layer Metal4 --space 0.21 --alone $(FILL_RULES_eps_part) $(FAULTS)/close_fill_metal4.json
+	@$(PLANT) strip-fill --layer Metal4 --rules $(FILL_RULES_eps_part) $(FILL_GDS_eps_part) $(FAULTS)/no_metal4_fill.gds
+	@klayout -b -r flow/common/metal_fill.py -rd input=$(FAULTS)/no_metal4_fill.gds -rd output=$(FAULT_FILL_GDS) \
+	  -rd rules=$(FAULTS)/close_fill_metal4.json > $(FAULTS)/close_fill.log 2>&1 \
+	  || { echo "$@: FAIL the Metal4 fill was not redrawn, see $(FAULTS)/close_fill.log"; exit 1; }
+	@grep '^metal fill: Metal4 [0-9]' $(FAULTS)/close_fill.log
+	@echo "fault: fill bound of eps_part with its own fill"
+	@$(MAKE) --no-print-directory fill-bound $(FAULT_FILL_RUN) CHECKS=$(FAULT_FILL_BASE) > $(FAULT_FILL_BASE).log 2>&1; \
+	  $(call fill_verdict,$(FAULT_FILL_BASE).log)
+	@echo "fault: fill bound of eps_part with the Metal4 fill redrawn"
+	@$(MAKE) --no-print-directory fill-bound $(FAULT_FILL_RUN) CHECKS=$(FAULT_FILL) FILL_GDS_eps_part=$(FAULT_FILL_GDS) \
+	  FILL_RULES_eps_part=$(FAULTS)/close_fill.json > $(FAULT_FILL).log 2>&1; \
+	  $(call fill_verdict,$(FAULT_FILL).log)
+	@python3 checks/fill_bound.py compare --before-bound $(FAULT_FILL_BASE)/fill/bound_eps_part.tsv \
+	  --after-bound $(FAULT_FILL)/fill/bound_eps_part.tsv --runs $(FAULT_FILL_RUNS) \
+	  --before-screens $(FAULT_FILL_RUNS:%=$(FAULT_FILL_BASE)/fill/screen_%.tsv) \
+	  --after-screens $(FAULT_FILL_RUNS:%=$(FAULT_FILL)/fill/screen_%.tsv) --least-ff 5 --least-ps 5 \
+	  2>&1 | tee $(FAULTS)/fill_compare.log; \
+	  if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "$@: PASS caught, $$(tail -1 $(FAULTS)/fill_compare.log)"; \
+	  else echo "$@: FAIL not caught, see $(FAULTS)/fill_compare.log"; exit 1; fi

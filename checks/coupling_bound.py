@@ -9,10 +9,11 @@ import sys
 
 EPSILON_0 = 8.854e-3  # fF/um
 ORIENTATIONS = {"N", "FN", "S", "FS"}
+CHECK = "coupling"
 
 
 def fail(message):
-    print(f"coupling: FAIL {message}")
+    print(f"{CHECK}: FAIL {message}")
     sys.exit(1)
 
 
@@ -22,7 +23,7 @@ def plain(name):
 
 # Layer stack and extraction rules
 
-def read_stack(path, ceiling):
+def layer_stack(path):
     # Stack the layers from the bottom, each conductor on the dielectric below it
     entries = []
     for line in open(path):
@@ -42,6 +43,11 @@ def read_stack(path, ceiling):
             level += thickness
         else:
             conductors[name] = {"bottom": level, "thickness": thickness, "width": float(fields.get("WMIN", 0))}
+    return conductors, dielectrics
+
+
+def read_stack(path, ceiling):
+    conductors, dielectrics = layer_stack(path)
     for name in ("Metal1", ceiling):
         if name not in conductors:
             fail(f"{path} has no conductor {name}")
@@ -114,12 +120,15 @@ def read_placements(path, master):
 
 def read_shapes(path):
     die = None
+    row = None
     pins = {}
     shapes = {}
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
         if fields[0] == "die":
             die = tuple(float(value) for value in fields[1:5])
+        elif fields[0] == "row":
+            row = float(fields[1])
         elif fields[0] == "net":
             pins[fields[1]] = int(fields[2])
             shapes.setdefault(fields[1], [])
@@ -127,9 +136,9 @@ def read_shapes(path):
             shapes[fields[1]].append((fields[2], fields[3], *(float(value) for value in fields[4:8])))
         else:
             fail(f"{path}: unparsed line {line.strip()}")
-    if die is None:
-        fail(f"{path} gives no die area")
-    return die, pins, shapes
+    if die is None or row is None:
+        fail(f"{path} gives no die area or no row height")
+    return die, pins, shapes, row
 
 
 def read_edges(path):
@@ -227,8 +236,10 @@ class Spef:
         return self.text[start:end]
 
     def bumped(self, net, plane_ff, edge_ff, sink=None, other=None):
+        return self.bump_body(self.block(net), plane_ff, edge_ff, sink, other)
+
+    def bump_body(self, body, plane_ff, edge_ff, sink=None, other=None):
         # Spread the extra capacitance over the nodes as the extracted one is
-        body = self.block(net)
         lines = body.split("\n")
         key = lines[0].split()[1]
         members = {fields[1] for fields in (line.split() for line in lines) if fields[:1] in (["*I"], ["*P"])}
@@ -245,7 +256,7 @@ class Spef:
                     break
         total = sum(weights.values())
         if total <= 0:
-            fail(f"{self.path}: {net} has no capacitance to spread the bound over")
+            fail(f"{self.path}: {lines[0]} has no capacitance to spread the bound over")
         # Past the split toward one sink, keep that part's share and all of the edge part
         extra_ff = plane_ff + edge_ff
         if sink is not None:
@@ -357,7 +368,7 @@ class Bound:
                                                      self.below)
         self.end_allowance = max(per_length * height for per_length, height in self.plane.values()) / 2.0
         self.placements = read_placements(arguments.top_def, arguments.master)
-        self.die, self.pins, self.shapes = read_shapes(arguments.shapes)
+        self.die, self.pins, self.shapes, _ = read_shapes(arguments.shapes)
         self.runs = read_edges(arguments.edges)
 
     def describe(self):
@@ -445,14 +456,11 @@ def helping_sides(check):
     return [("capture",)] if check == "max" else [("launch", "data")]
 
 
-def prepare(arguments):
-    bound = Bound(arguments)
-    for line in bound.describe():
-        print(f"coupling: {line}")
-    blocks = set(arguments.blocks.split())
-    top_spef = Spef(arguments.top_spef)
-    block_spef = Spef(arguments.block_spef)
+def plan_paths(arguments, blocks, top_spef, block_spef, net_bound, columns, second_whole):
+    # Raise the nets on the hurting side of each path: net_bound(level, net, skip)
+    # gives the lengths by layer and the two parts of the bound in fF
     os.makedirs(arguments.out, exist_ok=True)
+    first_name, second_name = (name for name, phrase in columns)
     plan = []
     details = []
     for path in read_paths(arguments.paths):
@@ -461,7 +469,7 @@ def prepare(arguments):
         helping = [stage for stage in helping_all if not stage["driver"]["common"]]
         helping_nets = {net for stage in helping for net in stage["nets"]}
         bumps = {}
-        totals = {"plane": 0.0, "edge": 0.0, "added": 0.0}
+        totals = {first_name: 0.0, second_name: 0.0, "added": 0.0}
         for stage in hurting:
             overlap = helping_nets.intersection(stage["nets"])
             if overlap:
@@ -480,27 +488,24 @@ def prepare(arguments):
                     fail(f"path {path['id']}: no other sink of {stage['driver']['pin']}")
             for net in stage["nets"]:
                 level, local = split_net(net, blocks)
-                if level == "top":
-                    per_layer, plane, edge = bound.top_net(local)
-                    spef = top_spef
-                else:
-                    per_layer, plane, edge = bound.partition_net(level, local, skip)
-                    spef = block_spef
+                per_layer, first, second = net_bound(level, local, skip)
+                spef = top_spef if level == "top" else block_spef
                 sink = None
                 if branch and net == stage["load"]["net"]:
                     sink = split_net(stage["load"]["pin"], blocks)[1]
-                if plane + edge > 0:
-                    body, applied = spef.bumped(local, plane, edge, sink, other and split_net(other, blocks)[1])
+                spread, whole = (first, second) if second_whole else (first + second, 0.0)
+                if spread + whole > 0:
+                    body, applied = spef.bumped(local, spread, whole, sink, other and split_net(other, blocks)[1])
                     bumps.setdefault(level, []).append((local, body))
                 else:
                     applied = 0.0
-                totals["plane"] += plane
-                totals["edge"] += edge
+                totals[first_name] += first
+                totals[second_name] += second
                 totals["added"] += applied
                 layers = " ".join(f"{layer}:{length:.1f}" for layer, length in sorted(per_layer.items()))
                 details.append(f"{path['id']}\t{stage['driver']['side']}\t{net}\t"
                                f"{'branch' if branch else 'common' if stage['common'] else 'own'}\t"
-                               f"{plane:.3f}\t{edge:.3f}\t{applied:.3f}\t{layers}")
+                               f"{first:.3f}\t{second:.3f}\t{applied:.3f}\t{layers}")
         files = []
         for level, entries in sorted(bumps.items()):
             spef = top_spef if level == "top" else block_spef
@@ -510,15 +515,30 @@ def prepare(arguments):
             files.append(f"{level}:{stem}_bumped.spef:{stem}_flat.spef")
         plan.append("\t".join([str(path["id"]), path["check"], f"{path['slack']:.4f}", path["start"],
                                str(int(path["start_port"])), path["end"], str(int(path["end_port"])),
-                               f"{totals['plane']:.3f}", f"{totals['edge']:.3f}", f"{totals['added']:.3f}",
+                               f"{totals[first_name]:.3f}", f"{totals[second_name]:.3f}", f"{totals['added']:.3f}",
                                " ".join(files)]))
-        print(f"coupling: path {path['id']} {path['check']} slack {path['slack']:.3f} ns, "
-              f"to the plane {totals['plane']:.1f} fF, at the edge {totals['edge']:.1f} fF, "
+        print(f"{CHECK}: path {path['id']} {path['check']} slack {path['slack']:.3f} ns, "
+              f"{columns[0][1]} {totals[first_name]:.1f} fF, {columns[1][1]} {totals[second_name]:.1f} fF, "
               f"{totals['added']:.1f} fF added")
     with open(arguments.plan, "w") as handle:
         handle.write("\n".join(plan) + "\n")
     with open(arguments.details, "w") as handle:
-        handle.write("path\tside\tnet\tshare\tplane_fF\tedge_fF\tadded_fF\tlengths_um\n" + "\n".join(details) + "\n")
+        handle.write(f"path\tside\tnet\tshare\t{first_name}_fF\t{second_name}_fF\tadded_fF\tlengths_um\n"
+                     + "\n".join(details) + "\n")
+
+
+def prepare(arguments):
+    bound = Bound(arguments)
+    for line in bound.describe():
+        print(f"coupling: {line}")
+
+    def net_bound(level, local, skip):
+        if level == "top":
+            return bound.top_net(local)
+        return bound.partition_net(level, local, skip)
+
+    plan_paths(arguments, set(arguments.blocks.split()), Spef(arguments.top_spef), Spef(arguments.block_spef),
+               net_bound, (("plane", "to the plane"), ("edge", "at the edge")), True)
 
 
 def nets(arguments):
@@ -535,7 +555,8 @@ def nets(arguments):
     print(f"coupling: {len(wanted)} partition nets on the worst paths")
 
 
-def report(arguments):
+def bound_rows(arguments):
+    # Join each path's plan to its slacks as timed, with the bound and as timed again
     rows = []
     for run, plan_file, slack_file in zip(arguments.runs, arguments.plans, arguments.slacks):
         measured = {}
@@ -555,15 +576,27 @@ def report(arguments):
                 fail(f"{run} path {path_id}: slack {slack:.4f} read back as {before:.4f} and {restored:.4f}")
             rows.append((run, path_id, fields[1], fields[5], slack * 1000.0, float(fields[7]), float(fields[8]),
                          float(fields[9]), max(0.0, before - bumped) * 1000.0))
-    lines = [f"{'run':<11} {'path':>4} {'check':<5} {'slack ps':>9} {'plane fF':>9} {'edge fF':>8} {'added fF':>9} "
+    return rows
+
+
+def bound_table(rows, columns):
+    width = max([11] + [len(row[0]) for row in rows])
+    first, second = (f"{name} fF" for name in columns)
+    lines = [f"{'run':<{width}} {'path':>4} {'check':<5} {'slack ps':>9} {first:>9} {second:>8} {'added fF':>9} "
              f"{'bound ps':>9} {'left ps':>8}  endpoint"]
     worst = None
     for run, path_id, check, end, slack, plane, edge, added, total in rows:
         left = slack - total
-        lines.append(f"{run:<11} {path_id:>4} {check:<5} {slack:9.1f} {plane:9.1f} {edge:8.1f} {added:9.1f} "
+        lines.append(f"{run:<{width}} {path_id:>4} {check:<5} {slack:9.1f} {plane:9.1f} {edge:8.1f} {added:9.1f} "
                      f"{total:9.1f} {left:8.1f}  {end}")
         if worst is None or left < worst[0]:
             worst = (left, run, path_id, end, total, slack)
+    return lines, worst
+
+
+def report(arguments):
+    rows = bound_rows(arguments)
+    lines, worst = bound_table(rows, ("plane", "edge"))
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     for line in lines:
@@ -576,28 +609,29 @@ def report(arguments):
           f"least slack left {left:.1f} ps ({run} path {path_id})")
 
 
-parser = argparse.ArgumentParser()
-commands = parser.add_subparsers(required=True)
+if __name__ == "__main__":
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(required=True)
 
-command = commands.add_parser("nets")
-command.add_argument("--blocks", required=True)
-command.add_argument("--out", required=True)
-command.add_argument("paths", nargs="+")
-command.set_defaults(run=nets)
+    command = commands.add_parser("nets")
+    command.add_argument("--blocks", required=True)
+    command.add_argument("--out", required=True)
+    command.add_argument("paths", nargs="+")
+    command.set_defaults(run=nets)
 
-command = commands.add_parser("prepare")
-for option in ("stack", "rules", "top-def", "shapes", "edges", "paths", "top-spef", "block-spef", "blocks", "out",
-               "plan", "details", "master", "ceiling"):
-    command.add_argument("--" + option, required=True)
-command.add_argument("--distance", type=float, required=True)
-command.set_defaults(run=prepare)
+    command = commands.add_parser("prepare")
+    for option in ("stack", "rules", "top-def", "shapes", "edges", "paths", "top-spef", "block-spef", "blocks", "out",
+                   "plan", "details", "master", "ceiling"):
+        command.add_argument("--" + option, required=True)
+    command.add_argument("--distance", type=float, required=True)
+    command.set_defaults(run=prepare)
 
-command = commands.add_parser("report")
-command.add_argument("--runs", nargs="+", required=True)
-command.add_argument("--plans", nargs="+", required=True)
-command.add_argument("--slacks", nargs="+", required=True)
-command.add_argument("--out", required=True)
-command.set_defaults(run=report)
+    command = commands.add_parser("report")
+    command.add_argument("--runs", nargs="+", required=True)
+    command.add_argument("--plans", nargs="+", required=True)
+    command.add_argument("--slacks", nargs="+", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=report)
 
-arguments = parser.parse_args()
-arguments.run(arguments)
+    arguments = parser.parse_args()
+    arguments.run(arguments)

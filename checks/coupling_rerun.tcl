@@ -2,9 +2,12 @@
 
 source [file join [file dirname [info script]] flat_load.tcl]
 
+# Name the messages after the check that runs this session
+set check_name [expr {[info exists ::env(CHECK_NAME)] ? $::env(CHECK_NAME) : "coupling"}]
+
 foreach name {COUPLING_PLAN COUPLING_SLACKS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "coupling: FAIL $name is not set"
+    puts "$check_name: FAIL $name is not set"
     exit 1
   }
 }
@@ -15,7 +18,7 @@ proc path_slack {check start start_port finish finish_port} {
   set to [expr {$finish_port ? [get_ports $finish] : [get_pins $finish]}]
   set ends [find_timing_paths -path_delay $check {*}$from -to $to]
   if {[llength $ends] == 0} {
-    puts "coupling: FAIL no $check path from $start to $finish"
+    puts "$::check_name: FAIL no $check path from $start to $finish"
     exit 1
   }
   return [get_property [lindex $ends 0] slack]
@@ -47,7 +50,7 @@ foreach line $plan {
   read_side $files flat
   set restored [path_slack $check $start $start_port $finish $finish_port]
   puts $out [format "%d %.5f %.5f %.5f" $path_id $before $bumped $restored]
-  puts [format "coupling: path %d %s slack %.4f ns, with the bound %.4f ns, restored %.4f ns" $path_id $check \
+  puts [format "$check_name: path %d %s slack %.4f ns, with the bound %.4f ns, restored %.4f ns" $path_id $check \
     $before $bumped $restored]
 }
 close $out

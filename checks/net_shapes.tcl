@@ -6,7 +6,8 @@ foreach name {SHAPES_LEFS SHAPES_DEF SHAPES_NETS SHAPES_OUT} {
     exit 1
   }
 }
-foreach file [concat $::env(SHAPES_LEFS) $::env(SHAPES_DEF) $::env(SHAPES_NETS)] {
+set every [expr {$::env(SHAPES_NETS) eq "all"}]
+foreach file [concat $::env(SHAPES_LEFS) $::env(SHAPES_DEF) [expr {$every ? "" : $::env(SHAPES_NETS)}]] {
   if {![file exists $file]} {
     puts "shapes: FAIL $file is missing"
     exit 1
@@ -31,14 +32,31 @@ set unit [expr {double([$block getDbUnitsPerMicron])}]
 foreach net [$block getNets] {
   set by_name([string map {\\ ""} [$net getName]]) $net
 }
-set handle [open $::env(SHAPES_NETS)]
-set wanted [lsearch -all -inline -not -exact [split [read $handle] "\n"] ""]
-close $handle
+
+# Take the listed nets, or with SHAPES_NETS=all every signal net
+if {$every} {
+  set wanted [lsort [lmap net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    string map {\\ ""} [$net getName]
+  }]]
+} else {
+  set handle [open $::env(SHAPES_NETS)]
+  set wanted [lsearch -all -inline -not -exact [split [read $handle] "\n"] ""]
+  close $handle
+}
 
 set out [open $::env(SHAPES_OUT) w]
 set die [$block getDieArea]
 puts $out [format "die\t%.3f\t%.3f\t%.3f\t%.3f" [expr {[$die xMin] / $unit}] [expr {[$die yMin] / $unit}] \
   [expr {[$die xMax] / $unit}] [expr {[$die yMax] / $unit}]]
+
+# Write the row height, which bounds the length of a cell pin
+set rows [$block getRows]
+if {[llength $rows] == 0} {
+  puts "shapes: FAIL [$block getName] has no rows"
+  exit 1
+}
+puts $out [format "row\t%.3f" [expr {[[[lindex $rows 0] getSite] getHeight] / $unit}]]
 
 # Write each net's pin count and every wire and via box
 set iterator [odb::dbWireShapeItr]

@@ -2,6 +2,7 @@
 # Faults for the checks
 
 import argparse
+import json
 import re
 import sys
 
@@ -130,6 +131,45 @@ def permittivity(arguments):
     print(f"fault: {count} dielectrics of {arguments.input} at a relative permittivity of {arguments.value}")
 
 
+def fill_spacing(arguments):
+    with open(arguments.input) as handle:
+        settings = json.load(handle)
+    rule = settings["layers"].get(arguments.layer)
+    if rule is None:
+        sys.exit(f"fault: {arguments.input} has no {arguments.layer} fill")
+    old = rule["space_to_metal"]
+    rule["space_to_metal"] = arguments.space
+
+    # Keep the one layer alone to redraw its fill over the others
+    if arguments.alone:
+        settings["layers"] = {arguments.layer: rule}
+        settings.pop("macro_fill_clearance", None)
+    write(arguments.output, json.dumps(settings, indent=2) + "\n")
+    print(f"fault: {arguments.layer} fill {arguments.space:g} um from metal, was {old:g} um"
+          + (", the other layers left out" if arguments.alone else ""))
+
+
+def strip_fill(arguments):
+    import klayout.db as db
+
+    with open(arguments.rules) as handle:
+        rule = json.load(handle)["layers"].get(arguments.layer)
+    if rule is None:
+        sys.exit(f"fault: {arguments.rules} has no {arguments.layer} fill")
+    layout = db.Layout()
+    layout.read(arguments.input)
+    top = layout.top_cell()
+    index = layout.find_layer(rule["layer"], rule["fill_datatype"])
+    if index is None or top.shapes(index).is_empty():
+        sys.exit(f"fault: {arguments.input} has no {arguments.layer} fill in {top.name}")
+    count = top.shapes(index).size()
+    top.shapes(index).clear()
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.output, options)
+    print(f"fault: {count} {arguments.layer} fill shapes taken out of {top.name}")
+
+
 def remove_rows(arguments):
     text = read(arguments.input)
     rows = list(re.finditer(r"^ROW .*\n", text, re.M))
@@ -184,6 +224,17 @@ command.set_defaults(run=add_wire)
 command = commands.add_parser("permittivity")
 command.add_argument("--value", required=True)
 command.set_defaults(run=permittivity)
+
+command = commands.add_parser("fill-spacing")
+command.add_argument("--layer", required=True)
+command.add_argument("--space", type=float, required=True)
+command.add_argument("--alone", action="store_true")
+command.set_defaults(run=fill_spacing)
+
+command = commands.add_parser("strip-fill")
+command.add_argument("--layer", required=True)
+command.add_argument("--rules", required=True)
+command.set_defaults(run=strip_fill)
 
 command = commands.add_parser("remove-rows")
 command.add_argument("--count", type=int, default=10)

@@ -395,7 +395,10 @@ What was not checked
   what flat timing leaves out on the 44 worst flat paths, counting the
   partitions' TopMetal2 fill as grounded: the worst hold path keeps
   +0.025 ns (``runs/riomar_eps-coupling-01.rst``). Metal fill on the lower
-  layers of both levels is seen by no extraction and is not bounded.
+  layers of both levels is seen by no extraction. ``make fill-bound``
+  bounds what the drawn fill can add at every endpoint. The DAC bus keeps
+  +0.048 ns, and 14 setup endpoints inside the partition could lose up to
+  0.425 ns more than their slack (``runs/fill-bound-01.rst``).
 * The partition's timing views against a flat run of the partition in the
   top. Their SPEF comes from the nominal extraction rules, so port arcs at
   the slow and fast corners may differ from sign-off's by a few picoseconds

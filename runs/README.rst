@@ -245,6 +245,15 @@ area, and the die area where a run reached GDS.
      - 2 tracks, 1 edge
      - 0
      - 6,342,497 die
+   * - ``fill-bound-01``
+     - both
+     - level and flat timing with the fill bound, FAIL
+     - -0.425 with the bound (partition ``u_residual``)
+     - -3.080 with the bound (partition)
+     - +0.012 with the bound
+     - not routed
+     - not run
+     - fill on Metal2 to TopMetal1, none on Metal1
 
 ``signoff.csv`` holds the figures of each level's last whole sign-off run
 with ``--record``.
