@@ -640,7 +640,7 @@ fault-fill-bound:
 	@$(PLANT) fill-spacing --layer Metal4 --space 0.21 --alone $(FILL_RULES_eps_part) $(FAULTS)/close_fill_metal4.json
 	@$(PLANT) strip-fill --layer Metal4 --rules $(FILL_RULES_eps_part) $(FILL_GDS_eps_part) $(FAULTS)/no_metal4_fill.gds
 	@klayout -b -r flow/common/metal_fill.py -rd input=$(FAULTS)/no_metal4_fill.gds -rd output=$(FAULT_FILL_GDS) \
-	  -rd rules=$(FAULTS)/close_fill_metal4.json > $(FAULTS)/close_fill.log 2>&1 \
+	  -rd rules=$(FAULTS)/close_fill_metal4.json -rd net_shapes=$(PART)/fill_keep_out.tsv > $(FAULTS)/close_fill.log 2>&1 \
 	  || { echo "$@: FAIL the Metal4 fill was not redrawn, see $(FAULTS)/close_fill.log"; exit 1; }
 	@grep '^metal fill: Metal4 [0-9]' $(FAULTS)/close_fill.log
 	@echo "fault: fill bound of eps_part with its own fill"

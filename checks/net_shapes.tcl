@@ -41,7 +41,7 @@ if {$every} {
   }]]
 } else {
   set handle [open $::env(SHAPES_NETS)]
-  set wanted [lsearch -all -inline -not -exact [split [read $handle] "\n"] ""]
+  set wanted [lsearch -all -inline -not -regexp [split [read $handle] "\n"] {^(#|\s*$)}]
   close $handle
 }
 

@@ -396,9 +396,11 @@ What was not checked
   partitions' TopMetal2 fill as grounded: the worst hold path keeps
   +0.025 ns (``runs/riomar_eps-coupling-01.rst``). Metal fill on the lower
   layers of both levels is seen by no extraction. ``make fill-bound``
-  bounds what the drawn fill can add at every endpoint. The DAC bus keeps
-  +0.048 ns, and 14 setup endpoints inside the partition could lose up to
-  0.425 ns more than their slack (``runs/fill-bound-01.rst``).
+  bounds what the drawn fill can add, counted as grounded, at every
+  endpoint. The partition's fill keeps 2 um away from 23 nets that the
+  bound first found short, and every endpoint then keeps at least
+  +0.010 ns; the DAC bus keeps +0.048 ns (``runs/fill-bound-01.rst``,
+  ``runs/fill-bound-02.rst``).
 * The partition's timing views against a flat run of the partition in the
   top. Their SPEF comes from the nominal extraction rules, so port arcs at
   the slow and fast corners may differ from sign-off's by a few picoseconds

@@ -10,7 +10,9 @@ at the slow and fast corners. It ran on the layouts and sign-off parasitics
 of ``riomar_eps-signoff-03`` and ``eps_part-signoff-04``, and it fails. In
 each partition instance 14 setup endpoints, in ``u_residual`` and in
 ``g_lane[2]`` and ``g_lane[3]``, could lose all their slack in ``func`` and
-``bist``, the worst 424.6 ps more than it has. The layout was not changed.
+``bist``, the worst 424.6 ps more than it has. The layout was not changed
+in this run; the fix proposed below was then taken
+(``runs/fill-bound-02.rst``).
 
 Fill in the layouts
 -------------------

@@ -170,6 +170,31 @@ if clearance:
         fail(f"macro fill lies within {clearance['space']:g} um of the top's metal near "
              f"({box.left * dbu:.2f}, {box.bottom * dbu:.2f})")
 
+# Read the wires of the nets that fill keeps away from, in the level's own
+# coordinates, by layer
+STACK = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+net_wires = {name: pya.Region() for name in STACK}
+net_keep_out = settings.get("net_keep_out")
+if net_keep_out:
+    try:
+        shapes_file = net_shapes
+    except NameError:
+        fail("the rules keep fill away from nets, but no net_shapes file is given")
+    with open(net_keep_out["nets"]) as handle:
+        wanted = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+    found = set()
+    with open(shapes_file) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "shape" and fields[1] in wanted and fields[2] in net_wires:
+                found.add(fields[1])
+                x1, y1, x2, y2 = (um(float(value)) for value in fields[4:8])
+                net_wires[fields[2]].insert(pya.Box(x1, y1, x2, y2))
+    missing = sorted(wanted - found)
+    if missing:
+        fail(f"{len(missing)} nets of {net_keep_out['nets']} have no wire in {shapes_file}: {', '.join(missing[:5])}")
+    print(f"metal fill: keeps {net_keep_out['distance']:g} um away from {len(found)} nets of {net_keep_out['nets']}")
+
 for name, rule in settings["layers"].items():
     # Keep fill inside the die by the edge margin
     die = pya.Region(top.bbox()).sized(-um(rule.get("edge_margin", settings["edge_margin"])))
@@ -185,6 +210,18 @@ for name, rule in settings["layers"].items():
     for x1, y1, x2, y2 in rule.get("keep_out", []):
         keep_out.insert(pya.Box(um(x1), um(y1), um(x2), um(y2)))
     free -= keep_out
+
+    # Keep away from the listed nets' wires on this layer and the layers
+    # next to it, whose fill would load them most
+    if net_keep_out and name in STACK:
+        index = STACK.index(name)
+        near = pya.Region()
+        for other in STACK[max(0, index - 1):index + 2]:
+            near += net_wires[other]
+        near = near.sized(um(net_keep_out["distance"]))
+        print(f"metal fill: {name} keeps {near.area() * dbu * dbu:.0f} um2 clear along the listed nets")
+        free -= near
+        keep_out += near
 
     # Keep out of every lane where a strap of the top can cross the
     # partition in either row

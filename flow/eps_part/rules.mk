@@ -113,10 +113,18 @@ $(PART)/final.v: $(PART_RESULTS)/6_final.odb
 # Fill metal in the GDS alone, which the sign-off decks allow in the top cell.
 # The TopMetal2 fill keeps out of the lanes where the top's straps cross the
 # partition, so it is redone when the top's outline or grid changes.
+# Fill also keeps away from the nets of flow/eps_part/fill_keep_out.txt,
+# whose wires are read from the final DEF.
 $(PART)/final.gds: $(PART_RESULTS)/6_final.gds flow/common/metal_fill.py flow/eps_part/metal_fill.json \
-  flow/riomar_eps/config.mk flow/riomar_eps/pdn.tcl
+  flow/riomar_eps/config.mk flow/riomar_eps/pdn.tcl $(PART)/fill_keep_out.tsv
 	klayout -b -r flow/common/metal_fill.py -rd input=$< -rd output=$@ -rd rules=flow/eps_part/metal_fill.json \
-	  2>&1 | tee $(PART)/metal_fill.log
+	  -rd net_shapes=$(PART)/fill_keep_out.tsv 2>&1 | tee $(PART)/metal_fill.log
+
+# Write the wires of the nets that fill keeps away from
+$(PART)/fill_keep_out.tsv: $(PART)/final.def flow/eps_part/fill_keep_out.txt checks/net_shapes.tcl
+	SHAPES_LEFS="$(PART_LEFS)" SHAPES_DEF=$(PART)/final.def SHAPES_NETS=flow/eps_part/fill_keep_out.txt SHAPES_OUT=$@ \
+	  $(call timer_session,checks/net_shapes.tcl) > $(@:.tsv=.log) 2>&1
+	test -s $@
 
 # Write a timing view for each corner in a session of its own, so that no
 # view takes another corner's delays, and the abstract with the typical one
