@@ -38,19 +38,28 @@ $(KIT)/%.lib: $(PLATFORM_DIR)/lib/%.lib | build/.made
 include flow/eps_part/rules.mk
 include flow/riomar_eps/rules.mk
 
+# Release 1.1 is the top of release 1.0 changed in metal and via layers
+ECO := build/eco
+ECO_TOP := $(ECO)/riomar_eps
+ECO_TOP_RESULTS := $(ECO_TOP)/results/ihp-sg13g2/riomar_eps/base
+
 # Sign-off of every level from the RTL, the partition first because the top
-# reads its views and its verdict, then the project's own checks
+# reads its views and its verdict, then the project's own checks, and then
+# release 1.1, the top of 1.0 changed in metal, with its own checks
 .PHONY: signoff
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-eps_part || status=1; \
 	$(MAKE) --no-print-directory signoff-riomar_eps || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
 	exit $$status
 
 # Continuous integration
 #
-# The function checks of the top (its bench drives all four partitions), the
+# The function checks of the top (its bench drives all four partitions) and
+# the bench of release 1.1 on its patched copy of the sources, the
 # partition flow through placement with its equivalence and floorplan checks,
 # and the early sign-off of both levels. The top is judged on its synthesized
 # netlist, read with partition views written from the partition's
@@ -62,13 +71,17 @@ CI_TOP := $(CI)/riomar_eps
 CI_TOP_VIEWS := $(CI_TOP)/part_views
 CI_TOP_BUILD := $(CI)/top_build
 
-.PHONY: ci ci-function ci-floorplan ci-early-eps_part ci-early-riomar_eps
-ci: ci-function ci-floorplan equiv-eps_part ci-early-eps_part ci-early-riomar_eps
+.PHONY: ci ci-function ci-eco-function ci-floorplan ci-early-eps_part ci-early-riomar_eps
+ci: ci-function ci-eco-function ci-floorplan equiv-eps_part ci-early-eps_part ci-early-riomar_eps
 	@echo "ci: every check passed"
 
 ci-function: | build/.made
 	@mkdir -p $(CI)
 	signoff run signoff/riomar_eps.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI)/function
+
+# Run the bench of release 1.1 on its patched copy of the sources
+ci-eco-function: eco-source
+	signoff run signoff/riomar_eps_eco.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI)/eco-function
 
 ci-floorplan: place-eps_part
 	CHECK_LEVEL=eps_part CHECK_LEFS="$(PART_LEFS)" CHECK_CONFIG=flow/eps_part/config.mk \
@@ -91,3 +104,4 @@ ci-early-riomar_eps: | build/.made
 
 include checks/checks.mk
 include flow/handoff/rules.mk
+include flow/eco/rules.mk

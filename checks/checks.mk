@@ -47,6 +47,10 @@ CHECK_TOP_NETLIST ?= $(TOP)/final.v
 CHECK_PART_DEF ?= $(PART)/final.def
 CHECK_TOP_DEF ?= $(TOP)/final.def
 
+# Package and testbench of the netlists' release
+CHECK_PACKAGE ?= rtl/eps_pkg.sv
+CHECK_BENCH ?= .
+
 # Runs of the whole block take the top's placed netlist until its final one exists
 CHECK_RUN_TOP_NETLIST ?= $(or $(wildcard $(TOP)/final.v),$(TOP)/placed.v)
 
@@ -75,7 +79,7 @@ count_parts = $$(grep -cE '^\s*eps_part\s' $(1))
 .PHONY: scan-shift-eps_part scan-shift-riomar_eps
 scan-shift: scan-shift-eps_part scan-shift-riomar_eps
 
-SCAN_PART_SOURCES = $(CHECK_MODELS) rtl/eps_pkg.sv $(CHECK_PART_NETLIST) checks/scan_flush.sv checks/scan_part_tb.sv
+SCAN_PART_SOURCES = $(CHECK_MODELS) $(CHECK_PACKAGE) $(CHECK_PART_NETLIST) checks/scan_flush.sv checks/scan_part_tb.sv
 
 scan-shift-eps_part:
 	$(call need,scan-shift eps_part,$(SCAN_PART_SOURCES))
@@ -86,7 +90,7 @@ scan-shift-eps_part:
 	  $(call judge,scan-shift eps_part,$(CHECKS)/eps_part/scan_shift.log,scan: PASS,$(CHECKS)/eps_part/scan_shift.verdict)
 	@cat $(CHECKS)/eps_part/scan_shift.verdict
 
-SCAN_TOP_SOURCES = $(CHECK_MODELS) rtl/eps_pkg.sv $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) checks/scan_flush.sv \
+SCAN_TOP_SOURCES = $(CHECK_MODELS) $(CHECK_PACKAGE) $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) checks/scan_flush.sv \
   checks/scan_top_tb.sv
 
 scan-shift-riomar_eps:
@@ -103,7 +107,7 @@ scan-shift-riomar_eps:
 .PHONY: reset-x-eps_part reset-x-riomar_eps
 reset-x: reset-x-eps_part reset-x-riomar_eps
 
-RESET_PART_SOURCES = $(CHECK_MODELS) rtl/eps_pkg.sv $(CHECK_PART_NETLIST) checks/reset_part_tb.sv
+RESET_PART_SOURCES = $(CHECK_MODELS) $(CHECK_PACKAGE) $(CHECK_PART_NETLIST) checks/reset_part_tb.sv
 
 reset-x-eps_part:
 	$(call need,reset-x eps_part,$(RESET_PART_SOURCES))
@@ -113,7 +117,7 @@ reset-x-eps_part:
 	  $(call judge,reset-x eps_part,$(CHECKS)/eps_part/reset_x.log,reset: PASS,$(CHECKS)/eps_part/reset_x.verdict)
 	@cat $(CHECKS)/eps_part/reset_x.verdict
 
-RESET_TOP_SOURCES = $(CHECK_MODELS) rtl/eps_pkg.sv $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) checks/reset_top_tb.sv
+RESET_TOP_SOURCES = $(CHECK_MODELS) $(CHECK_PACKAGE) $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) checks/reset_top_tb.sv
 
 reset-x-riomar_eps:
 	$(call need,reset-x riomar_eps,$(RESET_TOP_SOURCES))
@@ -127,8 +131,8 @@ reset-x-riomar_eps:
 #
 # The testbench sets the SRAM fault controls, so their package comes first.
 # The kit's SRAM model never reads them.
-BENCH_SOURCES := tb/eps_sram_fault_pkg.sv model/eps_model.sv tb/eps_tb_if.sv tb/eps_tb_pkg.sv
-BLOCK_SOURCES = $(CHECK_MODELS) rtl/eps_pkg.sv $(CHECK_PART_NETLIST) $(CHECK_RUN_TOP_NETLIST) $(BENCH_SOURCES)
+BENCH_SOURCES = $(addprefix $(CHECK_BENCH)/,tb/eps_sram_fault_pkg.sv model/eps_model.sv tb/eps_tb_if.sv tb/eps_tb_pkg.sv)
+BLOCK_SOURCES = $(CHECK_MODELS) $(CHECK_PACKAGE) $(CHECK_PART_NETLIST) $(CHECK_RUN_TOP_NETLIST) $(BENCH_SOURCES)
 
 mbist-final:
 	$(call need,mbist-final,$(BLOCK_SOURCES) checks/mbist_tb.sv)
@@ -460,8 +464,8 @@ POWER := $(CHECKS)/power
 POWER_SCAN_CYCLES ?= 2000
 POWER_SCAN_WINDOW ?= 200
 POWER_ANNOTATED_PCT ?= 95
-POWER_SOURCES = $(BLOCK_SOURCES) tb/eps_tb.sv
-POWER_SCAN_SOURCES = $(CHECK_MODELS) rtl/eps_pkg.sv $(CHECK_PART_NETLIST) $(CHECK_RUN_TOP_NETLIST) checks/scan_flush.sv \
+POWER_SOURCES = $(BLOCK_SOURCES) $(CHECK_BENCH)/tb/eps_tb.sv
+POWER_SCAN_SOURCES = $(CHECK_MODELS) $(CHECK_PACKAGE) $(CHECK_PART_NETLIST) $(CHECK_RUN_TOP_NETLIST) checks/scan_flush.sv \
   checks/scan_top_tb.sv
 
 $(POWER)/full_rate.window: check-always

@@ -262,3 +262,91 @@ record or script that covers them.
        clear (``doc/interface.rst``).
      - ``test=random``, bursts of starts while running, read after the
        crossing drains. Passes.
+
+Metal-only change of release 1.1
+--------------------------------
+
+The change request of release 1.1 (``doc/plan.rst``) was read against the
+released design before work began, with cases worked by hand. Each finding
+below was checked against the design and the sign-off command's
+documentation, and the request was fixed before the work started. The runs
+named are those of ``runs/eco-signoff-01.rst`` and ``runs/eco-bench-01.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The frozen table listed each used spare under ``except``. A spare
+       reconnected in place changes no base layer, placement, pin or
+       outline, so the entry matches no change and the frozen check fails
+       it. Renamed instead, the spare counts as removed and added and
+       breaks the goals of no cell added or removed.
+     - serious
+     - Spares keep their names. The frozen table has no ``except``, and
+       the goals hold cells added, removed and moved at 0.
+     - ECO sign-off: frozen 6 of 6 (0 changes each), goals ``cells_added``,
+       ``cells_removed`` and ``cells_moved`` 0, ``nets_rerouted`` 32 of at
+       most 32.
+   * - E2
+     - Antenna repair inserts diodes. Every free site holds decap and no
+       spare group holds a diode, so a diode displaces a decap and adds a
+       cell, failing frozen placement and base layers.
+     - serious
+     - No diode. The router meets the rule with its own wiring, and the
+       route stage checks the antennas of the result.
+     - Route check (antenna violations 0), ECO sign-off antenna and frozen
+       ``base_layers``.
+   * - E3
+     - An incremental detailed route moves untouched wires and the clock
+       trunks, which meet at the foot of the column where the change lies.
+       A moved trunk shifts partition registers against hold pads that a
+       metal-only change cannot redo.
+     - serious
+     - Only the changed nets are routed, in a session that holds every
+       other net as special wiring, and their wires are spliced in. The
+       frozen table keeps ``clock_tree``, and a goal bounds the nets
+       rerouted.
+     - ``untouched_nets.rpt`` (10,974 nets identical to 1.0), frozen
+       ``clock_tree``, flat timing and clock-tree checks on the changed
+       layout.
+   * - E4
+     - The released spare check fails on any used spare, whose inputs are
+       no longer tied. Counted per cell type, some cells lie over 150 um
+       from the next flop.
+     - serious
+     - The 1.0 check stays. The change has its own check, which counts
+       reach only to groups that keep an unused cell, checks ties on
+       unused cells only and reports the reach of each cell type.
+     - ``make eco-spares`` and its four planted faults
+       (``make eco-spares-faults``).
+   * - E5
+     - A software-start register built from a spare flop, which has no
+       scan pins, leaves a register outside the chains of a full-scan
+       design.
+     - serious
+     - No flop and no synchronizer from spares. The request is the ring
+       node's fourth request kind, carried by the existing qualified
+       crossing and decoded in the cycle it arrives.
+     - Scan shift through every chain of the changed netlist, the ECO
+       sign-off crossings check, ``test=software_start``.
+   * - E6
+     - The bench plan left out a ring reset while a software start is in
+       flight, a start in the first cycles after each reset, and a pin
+       start and a software start in the same cycle.
+     - minor
+     - All three are in ``test=software_start``, and the interface gives
+       each outcome.
+     - ``test=software_start``. Passes.
+   * - E7
+     - The change's ``--release`` run needs its own row in
+       ``runs/signoff.csv``, or the record check fails.
+     - minor
+     - The ECO configuration was run with ``--record`` and its rows are
+       committed.
+     - ``runs/signoff.csv``, rows ``riomar_eps_eco``.

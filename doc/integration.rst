@@ -12,6 +12,24 @@ resets and the TAP are defined in ``doc/interface.rst``. This page gives what
 you need to place, clock, feed and test the block in the chip, and every
 figure names the run record it comes from.
 
+The hand-off is that of release 1.1, which adds a software start and a new
+revision to release 1.0 in metal and via layers alone
+(``runs/eco-signoff-01.rst``). Outline, pins, clock tree, supply, resets,
+scan and every figure below are those of 1.0 unless the text says
+otherwise.
+
+Masks of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Against the filled GDS of 1.0, release 1.1 changes these masks of the top,
+and only along its 32 changed nets and the fill beside them: Metal2,
+Metal3, Metal4, Metal5, Via1, Via2, Via3 and Via4. Every other mask is the
+same shape for shape: every base layer (Activ, GatPoly, Cont, the implants
+and wells and the rest below Metal1, fill included), Metal1, TopVia1,
+TopMetal1, TopVia2 and TopMetal2. The partition ``eps_part`` does not change
+at all. ``build/eco/riomar_eps/base_layers.rpt`` lists the comparison of
+each layer.
+
 Outline and pins
 ----------------
 
@@ -270,12 +288,20 @@ Top                 102     1,224  126.8 um
 ``eps_part``, each  18      216    120.7 um
 ==================  ======  =====  ==========================
 
+Release 1.1 uses nine of the top's spare gates and one tie cell
+(``doc/plan.rst``). Every group keeps unused cells, and the farthest
+standard cell lies 121.8 um from a group that keeps one, over the cells
+without decap and fill (``make eco-spares``). Five of the top's 102 muxes
+are used, so the nearest unused mux can be up to 207.5 um away; the
+other kinds stay within about 124 um.
+
 The hand-off spare list (``riomar_eps_spares.txt``) has one line per cell
 with its group, instance name, master, lower-left corner in die
 coordinates, width and height (um), orientation and the state of each pin
 (``0`` or ``1`` for a tie, ``clock``, or ``open``). It covers the top's 102
-groups and the 18 groups of each partition, 2,088 cells, with each
-partition cell named under its partition instance (``u_part1/...``).
+groups and the 18 groups of each partition, 2,079 unused cells, with each
+partition cell named under its partition instance (``u_part1/...``). The
+nine spare gates that release 1.1 uses are left out.
 For a metal-only change, pick the group nearest the logic you change, cut
 the spare's inputs from their tie cell and connect them on the metal layers
 above. Note that the four partitions are one layout, so a change inside
@@ -411,8 +437,11 @@ What was not checked
   run without cell delays), current density, and the drop at 1.25 times the
   power, which the limit allows for by scaling.
 * Capture and pattern coverage of the chains. Only the flush was run.
-* Free tracks above each spare group for a metal-only change
-  (``runs/riomar_eps-spares-01.rst``).
+* Free tracks over the spare groups of the partition. ``make eco-tracks``
+  counts them over the top's used groups and the ten top groups that
+  serve the cells farthest from a group (``build/eco/checks/tracks.rpt``).
+  Over those groups Metal1 has no free track, and Metal2 keeps 1 to 28
+  and Metal4 21 to 55, of 32 to 75.
 * The plain constraints in any timer other than OpenSTA, whose handling of
   a reference register they reproduce.
 * The abstract against a chip-level router. The integration check reads it

@@ -8,6 +8,10 @@ sample arithmetic, the register ring, the TAP, the memory BIST, the resets, and
 the outcome wherever two requests meet. It is written so that you can verify
 the design from it alone.
 
+This page describes release 1.1. Release 1.0 differs in three places: its
+``CONTROL`` register has no start bit, its ``ID`` reads ``0x45505301``, and
+its ``IDCODE`` captures ``0x0E550001``.
+
 Top-level ports
 ---------------
 
@@ -257,6 +261,10 @@ ready, the kernel is valid and no BIST run is active; any other ``start`` is
 ignored and counted in ``START_IGNORED``. An accepted start replaces the active
 set by the pending set for all 16 lanes at once and begins sample 0.
 
+Software can start the engine too, by writing ``CONTROL`` with bit 2 set
+over the ring (see Software start). Such a request acts as one cycle of
+``start`` in the core and follows the same rules.
+
 ``start`` is sampled on a rising edge of ``clk``. Sample 0 of the new run
 appears on ``dac_data`` after the twelfth rising edge that follows, so the
 start-to-first-sample latency is 12 cycles, and every sample of one cycle
@@ -324,7 +332,7 @@ All registers are 32 bits; unused bits read 0.
    * - 0x00
      - ``ID``
      - R
-     - ``0x45505301``
+     - ``0x45505302``
    * - 0x01, 0x02
      - ``PERIOD_LOW``, ``PERIOD_HIGH``
      - RW
@@ -356,7 +364,7 @@ All registers are 32 bits; unused bits read 0.
    * - 0x0B
      - ``CONTROL``
      - W
-     - ``[0]`` stop, ``[1]`` set kernel valid; a write with both bits 0 is no request and is never refused
+     - ``[0]`` stop, ``[1]`` set kernel valid, ``[2]`` start; a write with bits ``[2:0]`` all 0 is no request and is never refused
    * - 0x0C
      - ``STATUS``
      - R
@@ -428,7 +436,7 @@ Reset values are those of the reset setting; ``KERNEL_ADDR``, ``KERNEL_LOW``,
 Requests to the core
 ~~~~~~~~~~~~~~~~~~~~
 
-Commits, controls and kernel writes are requests. The node holds one request
+Commits, controls, software starts and kernel writes are requests. The node holds one request
 at a time and copies what it carries, so the shadow registers can be written
 again at once. A request meets these outcomes:
 
@@ -450,6 +458,32 @@ again at once. A request meets these outcomes:
 
 Requests are performed in the order they are accepted.
 
+Software start
+~~~~~~~~~~~~~~
+
+A ``CONTROL`` write with bit 2 set is a start request, and bits 1 and 0 of
+that write are ignored. A write of ``0x5`` therefore starts a stopped engine
+and never stops a running one. The node refuses the request like any other
+while the core is in reset or while another request is in flight
+(``ERROR[2]``, frame refused, nothing sent). Otherwise it sends the request,
+``STATUS[7]`` is 1 until the core takes it, and the frame returns served.
+
+The core takes the request in one ``clk`` cycle and treats it exactly as if
+``start`` had been high in that cycle. The start is accepted under the same
+rules as a pin start and is otherwise ignored and counted in
+``START_IGNORED``, never refused. Sample 0 of an accepted start appears on
+``dac_data`` after the twelfth rising edge of ``clk`` that follows the cycle
+in which the core took the request. That cycle depends on the ring crossing:
+it lies between the third ``clk`` edge after the ``ring_clk`` edge that
+takes the frame's last byte and the fourth ``clk`` edge after the next
+``ring_clk`` edge, so a testbench compares the output with each candidate
+cycle.
+
+A pin start and a software start that reach the start register in the same
+cycle count as one start, accepted once or counted once. A lone
+``ring_rst_n`` while a start request is in flight drops it or lets it be
+performed once, as for every request.
+
 TAP
 ---
 
@@ -467,7 +501,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
    * - ``IDCODE``
      - 0001
      - 32
-     - Captures ``0x0E550001``; selected in Test-Logic-Reset
+     - Captures ``0x1E550001`` (version 1); selected in Test-Logic-Reset
    * - ``MBIST_RUN``
      - 1000
      - 1
@@ -557,6 +591,15 @@ Where requests meet
      - Stop first, then the run
    * - Stop and start in one cycle
      - A start while running is ignored, so the stop wins
+   * - ``CONTROL`` write with bits 0 and 2 set
+     - A start request alone; the stop bit is ignored
+   * - Software start while running, stopping, during BIST, during phase
+       set-up or with the kernel invalid
+     - Ignored and counted, as a pin start
+   * - Software start while the core is in reset or a request is in flight
+     - Refused, ``ERROR[2]``
+   * - Pin start and software start in the same core cycle
+     - One start, accepted or counted once
    * - Ring frame in the first two ``ring_clk`` edges after ``ring_rst_n`` rises
      - Not passed on and not served
    * - TMS in the first two ``tck`` edges after ``trst_n`` rises

@@ -871,6 +871,112 @@ The outline derived from the measured partition (1610.4 x 544.32 um at 52%
 of its free area), the 449-net column (300.48 um) and the 2:1 rule is
 3561.6 x 1780.8 um, a die area of 6,342,497 um2.
 
+Metal-only change of release 1.1
+--------------------------------
+
+Release 1.1 adds a software start and a new revision to the taped-out 1.0
+layouts. Software asked to start the engine without a pin of its own: the
+instrument's controller reaches the block only over the register ring, and
+the start pin belongs to the trigger logic. A write of ``CONTROL`` with bit
+2 set now acts as one cycle of ``start`` in the core, under the same rules
+and with the same 12-cycle latency counted from the cycle in which the
+core takes the request. ``ID`` reads ``0x45505302`` and the TAP's
+``IDCODE`` carries version 1 (``0x1E550001``). ``doc/interface.rst`` gives
+the behaviour in full.
+
+The base layers of both levels are fixed, so the change is made in metal
+and via layers alone, with the spare gates that 1.0 placed:
+
+* ``eps_part`` does not change. Its GDS, DEF, abstract and timing views are
+  those of 1.0.
+* At the top no cell is added, removed, moved or renamed. The used spares
+  keep their names; their ties are cut and their pins reconnected.
+* No flop is used. The spare flops have no scan pins, so one would leave a
+  register outside the chains. The ring node sends the request as its
+  fourth request kind, which the existing qualified crossing carries, and
+  the core decodes it in the cycle it arrives and feeds it into the start
+  register beside the pin.
+* No antenna diode is added, since every free site holds decap. The router
+  meets the antenna rule with its wiring.
+* Only the changed nets are routed, in a session that holds every other
+  net as special wiring, and their wires are spliced into the 1.0 database.
+  The router would otherwise move wires it was not asked to touch, the
+  clock trunks among them.
+
+The frozen design's RTL and scripts stay as they are, so ``make`` still
+rebuilds the 1.0 database. The change lives in ``eco/``:
+``eco/design.patch`` changes the RTL (ring node, transfer, start and the
+two identity constants) and ``eco/bench.patch`` adds the testbench run
+``test=software_start`` and checks both identity values as numbers. ``make
+eco-source`` applies both to a copy in ``build/eco/source``. The rest is a
+sequence of scripted stages on the routed 1.0 top (``flow/eco/rules.mk``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Stage
+     - What it does
+   * - ``eco-synth``
+     - Synthesizes the changed RTL with the settings of 1.0, as the
+       reference for equivalence
+   * - ``eco-patch``
+     - Maps each changed cone onto the nearest free spare of the needed
+       type (``flow/eco/patch.tcl``), skipping the spares whose pins the
+       router cannot reach under the 1.0 wiring
+       (``flow/eco/blocked_spares.txt``), and lists the changed nets
+   * - ``eco-route``
+     - Routes those nets alone and splices them into the DEF and the
+       database, then checks that every other net is unchanged and that
+       the router found no rule, wiring or antenna fault
+   * - ``eco-gds``
+     - Streams and fills the GDS as for 1.0 and compares every layer below
+       Metal1 with the 1.0 GDS
+   * - ``signoff-eco``
+     - Signs off the change with ``signoff/riomar_eps_eco.toml``, which
+       holds the same limits, a ``[frozen]`` table that keeps base layers,
+       placement, pins, outline and clock tree, and goals of zero cells
+       added, removed or moved
+   * - ``checks-eco``
+     - Runs every own check of 1.0 on the changed top, and the change's
+       own spare and free-track checks
+
+The patch uses nine spare gates and one spare tie cell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Change
+     - Spare
+     - Function
+   * - ``control_data``
+     - ``spare_0_7_2_mux_0``
+     - ``write_data[2] | write_data[1] | write_data[0]`` in the ``CONTROL``
+       decode
+   * - ``request_kind``
+     - ``spare_0_7_1_mux_0``
+     - Next state of ``request_kind[1]``: ``write_data[2]`` on a control
+       request
+   * - ``start_kind``
+     - ``spare_0_7_2_nand_1``
+     - ``request_kind`` is not 3
+   * - ``software_start``
+     - ``spare_0_7_2_nor_1``
+     - A new request of kind 3
+   * - ``software_start_1``, ``_2``
+     - ``spare_0_7_1_inv_0``, ``spare_1_0_2_inv_0``
+     - Repeaters on the 1 mm line up the centre column
+   * - ``start_next``
+     - ``spare_3_0_2_mux_0``
+     - ``start | software_start`` into the start register
+   * - ``id_low``, ``id_high``
+     - ``spare_0_7_2_tielo_0``, ``spare_0_7_3_mux_0``
+     - Read data bits 0 and 1 of ``ID``
+   * - ``idcode_version``
+     - ``spare_0_10_2_mux_0``
+     - Capture value of ``IDCODE`` bit 28
+
 Estimates and measurements
 --------------------------
 

@@ -254,6 +254,33 @@ area, and the die area where a run reached GDS.
      - not routed
      - not run
      - fill on Metal2 to TopMetal1, none on Metal1
+   * - ``fill-bound-02``
+     - partition
+     - fill kept 2 um from 23 nets, fill bound PASS
+     - +0.023 with the bound
+     - 0
+     - +0.010 with the bound
+     - 
+     - 
+     - fill only
+   * - ``eco-bench-01``
+     - top
+     - release 1.1 bench, 0 of 12 runs pass on 1.0 and 12 of 12 on 1.1
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - sources only
+   * - ``eco-signoff-01``
+     - top
+     - release 1.1, metal-only change, PASS
+     - +0.512
+     - 0
+     - +0.067
+     - 32 nets rerouted
+     - 0
+     - 208,153 cells, 0 added, removed or moved
 
 ``signoff.csv`` holds the figures of each level's last whole sign-off run
 with ``--record``.

@@ -36,3 +36,22 @@ riomar_eps,setup_slack_ns,0.512454
 riomar_eps,synth_cells,7431
 riomar_eps,timed_endpoints,17373
 riomar_eps,wire_length_um,1.46713e+06
+riomar_eps_eco,bench_cycles,24387
+riomar_eps_eco,bench_edges_per_cycle,16
+riomar_eps_eco,bench_samples_per_cycle,16
+riomar_eps_eco,bench_start_latency_cycles,12
+riomar_eps_eco,bench_steady_end_ns,181152
+riomar_eps_eco,bench_steady_start_ns,166152
+riomar_eps_eco,cell_area_um2,208153
+riomar_eps_eco,core_area_um2,6.13611e+06
+riomar_eps_eco,die_area_um2,6.3425e+06
+riomar_eps_eco,excepted_endpoints,4952
+riomar_eps_eco,exceptions,13
+riomar_eps_eco,hold_slack_ns,0.066963
+riomar_eps_eco,max_delays_ns,47.5
+riomar_eps_eco,period_ns,7.5
+riomar_eps_eco,power_mw,165.228
+riomar_eps_eco,setup_slack_ns,0.512454
+riomar_eps_eco,synth_cells,7445
+riomar_eps_eco,timed_endpoints,17373
+riomar_eps_eco,wire_length_um,1.47116e+06

@@ -7,6 +7,14 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift bist
 HANDOFF_KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds
 
+# Hand the top off as release 1.1, the layout of 1.0 changed in metal, and
+# the partition as it was built
+HANDOFF_TOP_BUILD := $(ECO_TOP)
+HANDOFF_TOP_RESULTS := $(ECO_TOP_RESULTS)
+HANDOFF_TOP_RUN = $(ECO_ORFS) run
+HANDOFF_SIGNOFF_eps_part := build/signoff/eps_part
+HANDOFF_SIGNOFF_riomar_eps := build/signoff/riomar_eps_eco
+
 HANDOFF_MODE_CORNERS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _supply.v _spares.txt \
@@ -27,7 +35,7 @@ HANDOFF_COPIES := $(HANDOFF_PART)/eps_part.gds $(HANDOFF_PART)/eps_part.lef $(HA
 $(HANDOFF_PART)/eps_part.gds: $(PART_VIEWS)/eps_part.gds
 $(HANDOFF_PART)/eps_part.lef: $(PART_VIEWS)/eps_part.lef
 $(HANDOFF_PART)/views_check.rpt: $(PART)/views_check.rpt
-$(HANDOFF_TOP)/riomar_eps.gds: $(TOP)/final.gds
+$(HANDOFF_TOP)/riomar_eps.gds: $(HANDOFF_TOP_BUILD)/final.gds
 
 $(HANDOFF_COPIES):
 	@mkdir -p $(@D)
@@ -41,7 +49,7 @@ $(HANDOFF_PART)/eps_part_%.lib: $(PART_VIEWS)/eps_part_%.lib
 # Take each corner's parasitics from the level's sign-off run, which
 # extracted them with that corner's rules
 define handoff_spef
-$(HANDOFF)/$(1)/$(1)_$(2).spef: $(call check_spef,build/signoff/$(1),$(2))
+$(HANDOFF)/$(1)/$(1)_$(2).spef: $(call check_spef,$(HANDOFF_SIGNOFF_$(1)),$(2))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
@@ -55,9 +63,9 @@ $(HANDOFF_PART)/eps_part.v: $(PART_RESULTS)/6_final.odb flow/handoff/netlist.tcl
 	$(PART_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/netlist.tcl RUN_LOG_NAME_STEM=handoff_netlist \
 	  HANDOFF_NETLIST=$(abspath $@)
 
-$(HANDOFF_TOP)/riomar_eps.v: $(TOP_RESULTS)/6_final.odb flow/handoff/netlist.tcl
+$(HANDOFF_TOP)/riomar_eps.v: $(HANDOFF_TOP_RESULTS)/6_final.odb flow/handoff/netlist.tcl
 	@mkdir -p $(@D)
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff/netlist.tcl RUN_LOG_NAME_STEM=handoff_netlist \
+	$(HANDOFF_TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/netlist.tcl RUN_LOG_NAME_STEM=handoff_netlist \
 	  HANDOFF_NETLIST=$(abspath $@)
 
 # Write each level's final netlist with supply pins
@@ -66,25 +74,25 @@ $(HANDOFF_PART)/eps_part_supply.v: $(PART_RESULTS)/6_final.odb flow/handoff/supp
 	$(PART_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/supply_netlist.tcl RUN_LOG_NAME_STEM=handoff_supply \
 	  HANDOFF_NETLIST=$(abspath $@)
 
-$(HANDOFF_TOP)/riomar_eps_supply.v: $(TOP_RESULTS)/6_final.odb flow/handoff/supply_netlist.tcl
+$(HANDOFF_TOP)/riomar_eps_supply.v: $(HANDOFF_TOP_RESULTS)/6_final.odb flow/handoff/supply_netlist.tcl
 	@mkdir -p $(@D)
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff/supply_netlist.tcl RUN_LOG_NAME_STEM=handoff_supply \
+	$(HANDOFF_TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/supply_netlist.tcl RUN_LOG_NAME_STEM=handoff_supply \
 	  HANDOFF_NETLIST=$(abspath $@)
 
 # Write the top's timing view of each corner in a session of its own, with
 # the partition's view of the same corner, and the abstract with the typical one
 HANDOFF_TOP_VIEW_SDC := constraints/riomar_eps_views.sdc constraints/riomar_eps_margins.sdc constraints/riomar_eps_ports.sdc
-HANDOFF_TOP_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff/write_views.tcl \
+HANDOFF_TOP_VIEW_RUN = $(HANDOFF_TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/write_views.tcl \
   VIEW_SDC=$(abspath constraints/riomar_eps_views.sdc)
 
 $(HANDOFF_TOP)/riomar_eps_slow.lib $(HANDOFF_TOP)/riomar_eps_fast.lib: $(HANDOFF_TOP)/riomar_eps_%.lib: \
-  $(TOP_RESULTS)/6_final.odb $(HANDOFF_TOP)/riomar_eps_%.spef $(TOP_PART_VIEWS)/eps_part_%.lib \
+  $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP)/riomar_eps_%.spef $(TOP_PART_VIEWS)/eps_part_%.lib \
   $(HANDOFF_TOP_VIEW_SDC) flow/handoff/write_views.tcl
 	$(HANDOFF_TOP_VIEW_RUN) RUN_LOG_NAME_STEM=handoff_views_$* CORNERS=$* \
 	  VIEW_SPEF=$(abspath $(HANDOFF_TOP)/riomar_eps_$*.spef) VIEW_LIB=$(abspath $@)
 
 $(HANDOFF_TOP)/riomar_eps_typ.lib $(HANDOFF_TOP)/riomar_eps.lef &: \
-  $(TOP_RESULTS)/6_final.odb $(HANDOFF_TOP)/riomar_eps_typ.spef $(TOP_PART_VIEWS)/eps_part_typ.lib \
+  $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP)/riomar_eps_typ.spef $(TOP_PART_VIEWS)/eps_part_typ.lib \
   $(HANDOFF_TOP_VIEW_SDC) flow/handoff/write_views.tcl
 	$(HANDOFF_TOP_VIEW_RUN) RUN_LOG_NAME_STEM=handoff_views_typ CORNERS=typ \
 	  VIEW_SPEF=$(abspath $(HANDOFF_TOP)/riomar_eps_typ.spef) VIEW_LIB=$(abspath $(HANDOFF_TOP)/riomar_eps_typ.lib) \
@@ -96,7 +104,7 @@ $(HANDOFF_TOP)/riomar_eps_typ.lib $(HANDOFF_TOP)/riomar_eps.lef &: \
 HANDOFF_TOP_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/riomar_eps_$(corner).lib)
 
 $(HANDOFF_TOP)/views_check.rpt: $(HANDOFF_TOP)/riomar_eps.lef $(HANDOFF_TOP_LIBS) flow/common/check_views.tcl
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/check_views.tcl RUN_LOG_NAME_STEM=handoff_views_check \
+	$(HANDOFF_TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/check_views.tcl RUN_LOG_NAME_STEM=handoff_views_check \
 	  VIEW_STAGE=6_final VIEW_LEF=$(abspath $(HANDOFF_TOP)/riomar_eps.lef) VIEW_LIBS="$(abspath $(HANDOFF_TOP_LIBS))" \
 	  VIEW_SUPPLY_LAYER=TopMetal2 VIEW_OBS_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2" \
 	  REPORT_FILE=$(abspath $@)
@@ -111,9 +119,9 @@ $(HANDOFF_PART)/eps_part_%_arrival.tcl: $(PART_RESULTS)/6_final.odb $(wildcard c
 	  ARRIVAL_SPEF=$(abspath $(PART_RESULTS)/6_final.spef) ARRIVAL_SDC=$(abspath constraints/eps_part_func.sdc) \
 	  ARRIVAL_FILE=$(abspath $@)
 
-$(HANDOFF_TOP)/riomar_eps_%_arrival.tcl: $(TOP_RESULTS)/6_final.odb $(HANDOFF_TOP)/riomar_eps_%.spef \
+$(HANDOFF_TOP)/riomar_eps_%_arrival.tcl: $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP)/riomar_eps_%.spef \
   $(TOP_PART_VIEWS)/eps_part_%.lib $(wildcard constraints/riomar_eps_*.sdc) flow/handoff/clock_arrival.tcl
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff/clock_arrival.tcl RUN_LOG_NAME_STEM=handoff_arrival_$* CORNERS=$* \
+	$(HANDOFF_TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/clock_arrival.tcl RUN_LOG_NAME_STEM=handoff_arrival_$* CORNERS=$* \
 	  ARRIVAL_SPEF=$(abspath $(HANDOFF_TOP)/riomar_eps_$*.spef) ARRIVAL_SDC=$(abspath constraints/riomar_eps_func.sdc) \
 	  ARRIVAL_FILE=$(abspath $@)
 
@@ -123,12 +131,12 @@ $(HANDOFF_PART)/eps_part_spares.txt: $(PART_RESULTS)/6_final.odb flow/handoff/sp
 	$(PART_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/spare_table.tcl RUN_LOG_NAME_STEM=handoff_spares \
 	  SPARE_TABLE=$(abspath $@)
 
-HANDOFF_SPARE_DEF ?= $(TOP)/final.def
+HANDOFF_SPARE_DEF ?= $(HANDOFF_TOP_BUILD)/final.def
 
-$(HANDOFF_TOP)/riomar_eps_spares.txt: $(TOP_RESULTS)/6_final.odb $(HANDOFF_SPARE_DEF) $(HANDOFF_PART)/eps_part_spares.txt \
+$(HANDOFF_TOP)/riomar_eps_spares.txt: $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_SPARE_DEF) $(HANDOFF_PART)/eps_part_spares.txt \
   flow/handoff/spare_table.tcl
 	@mkdir -p $(@D)
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff/spare_table.tcl RUN_LOG_NAME_STEM=handoff_spares_$(notdir $(@D)) \
+	$(HANDOFF_TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/spare_table.tcl RUN_LOG_NAME_STEM=handoff_spares_$(notdir $(@D)) \
 	  SPARE_TABLE=$(abspath $@) SPARE_PARTITION_TABLE=$(abspath $(HANDOFF_PART)/eps_part_spares.txt) \
 	  SPARE_PARTITION_MASTER=eps_part SPARE_DEF=$(abspath $(HANDOFF_SPARE_DEF))
 
@@ -139,9 +147,9 @@ $(HANDOFF_PART)/gds_check.rpt: $(HANDOFF_PART)/eps_part.gds $(PART)/final.def fl
 
 HANDOFF_TOP_GDS ?= $(HANDOFF_TOP)/riomar_eps.gds
 
-$(HANDOFF_TOP)/gds_check.rpt: $(HANDOFF_TOP_GDS) $(TOP_PART_VIEWS)/eps_part.gds $(TOP)/final.def flow/handoff/gds_check.py
+$(HANDOFF_TOP)/gds_check.rpt: $(HANDOFF_TOP_GDS) $(TOP_PART_VIEWS)/eps_part.gds $(HANDOFF_TOP_BUILD)/final.def flow/handoff/gds_check.py
 	klayout -b -r flow/handoff/gds_check.py -rd input=$(HANDOFF_TOP_GDS) -rd top=riomar_eps -rd kit="$(HANDOFF_KIT_GDS)" \
-	  -rd macro=$(SRAM) -rd def_file=$(TOP)/final.def -rd block=$(TOP_PART_VIEWS)/eps_part.gds -rd report=$@ \
+	  -rd macro=$(SRAM) -rd def_file=$(HANDOFF_TOP_BUILD)/final.def -rd block=$(TOP_PART_VIEWS)/eps_part.gds -rd report=$@ \
 	  2>&1 | tee $(@:.rpt=.log)
 
 # Time a wrapper of a level from its views alone, as the chip would:
@@ -173,9 +181,9 @@ $(HANDOFF_PART)/port_paths_%.rpt: $(PART_RESULTS)/6_final.odb $(wildcard constra
 	  PORT_SPEF=$(abspath $(PART_RESULTS)/6_final.spef) PORT_SDC=$(abspath constraints/eps_part_func.sdc) \
 	  REPORT_FILE=$(abspath $@)
 
-$(HANDOFF_TOP)/port_paths_%.rpt: $(TOP_RESULTS)/6_final.odb $(HANDOFF_TOP)/riomar_eps_%.spef \
+$(HANDOFF_TOP)/port_paths_%.rpt: $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP)/riomar_eps_%.spef \
   $(TOP_PART_VIEWS)/eps_part_%.lib $(wildcard constraints/riomar_eps_*.sdc) flow/handoff/port_paths.tcl
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff/port_paths.tcl RUN_LOG_NAME_STEM=handoff_port_paths_$* CORNERS=$* \
+	$(HANDOFF_TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/port_paths.tcl RUN_LOG_NAME_STEM=handoff_port_paths_$* CORNERS=$* \
 	  PORT_SPEF=$(abspath $(HANDOFF_TOP)/riomar_eps_$*.spef) PORT_SDC=$(abspath constraints/riomar_eps_func.sdc) \
 	  REPORT_FILE=$(abspath $@)
 
@@ -190,7 +198,7 @@ $(HANDOFF_TOP)/port_paths_%.rpt: $(TOP_RESULTS)/6_final.odb $(HANDOFF_TOP)/rioma
 # reference registers (tools/README.rst).
 HANDOFF_REFERENCE := $(HANDOFF)/reference
 HANDOFF_LAYOUT_eps_part := $(PART)/final.def
-HANDOFF_LAYOUT_riomar_eps := $(TOP)/final.def
+HANDOFF_LAYOUT_riomar_eps := $(HANDOFF_TOP_BUILD)/final.def
 HANDOFF_LEFS_eps_part = $(PART_LEFS)
 HANDOFF_LEFS_riomar_eps = $(TOP_LEFS)
 HANDOFF_LIBERTY_eps_part = $(call check_liberty,$(1))
@@ -198,11 +206,11 @@ HANDOFF_LIBERTY_riomar_eps = $(call check_liberty,$(1)) $(TOP_PART_VIEWS)/eps_pa
 
 # $(call handoff_sdc,level,mode,corner)
 define handoff_sdc
-$(HANDOFF_REFERENCE)/$(1)_$(2)_$(3)_reference.tsv: $(HANDOFF_LAYOUT_$(1)) $(call check_spef,build/signoff/$(1),$(3)) \
+$(HANDOFF_REFERENCE)/$(1)_$(2)_$(3)_reference.tsv: $(HANDOFF_LAYOUT_$(1)) $(call check_spef,$(HANDOFF_SIGNOFF_$(1)),$(3)) \
   $(call HANDOFF_LIBERTY_$(1),$(3)) $(HANDOFF_LEFS_$(1)) $(wildcard constraints/$(1)_*.sdc) flow/handoff/reference_arrival.tcl
 	@mkdir -p $$(@D)
 	REFERENCE_LIBERTY="$(call HANDOFF_LIBERTY_$(1),$(3))" REFERENCE_LEFS="$(HANDOFF_LEFS_$(1))" \
-	  REFERENCE_DEF=$(HANDOFF_LAYOUT_$(1)) REFERENCE_SPEF=$(call check_spef,build/signoff/$(1),$(3)) \
+	  REFERENCE_DEF=$(HANDOFF_LAYOUT_$(1)) REFERENCE_SPEF=$(call check_spef,$(HANDOFF_SIGNOFF_$(1)),$(3)) \
 	  REFERENCE_SDC=constraints/$(1)_$(2).sdc REFERENCE_MODE=$(2) REFERENCE_CORNER=$(3) REFERENCE_FILE=$$@ \
 	  openroad -no_splash -no_init -threads $(THREADS) -exit flow/handoff/reference_arrival.tcl 2>&1 \
 	  | tee $$(basename $$@).log | grep -E '^(reference arrival|Error|\[ERROR)'
@@ -224,7 +232,7 @@ endef
 handoff_liberty = $(PLATFORM_DIR)/lib/$(TOP_VIEW_CELLS_$(2)).lib $(PLATFORM_DIR)/lib/$(SRAM)_$(TOP_VIEW_SRAM_$(2)).lib \
   $(if $(filter riomar_eps,$(1)),$(HANDOFF_PART)/eps_part_$(2).lib)
 handoff_netlist_inputs = $(call handoff_liberty,$(1),$(2)) $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(2).spef
-handoff_signoff_table = build/signoff/$(1)/timing/$(2)/$(CHECK_CORNER_$(3))/sta.tsv
+handoff_signoff_table = $(HANDOFF_SIGNOFF_$(1))/timing/$(2)/$(CHECK_CORNER_$(3))/sta.tsv
 sdc_check = (python3 flow/handoff/compare_port_slacks.py --signoff $(call handoff_signoff_table,$(1),$(2),$(3)) \
     --pairs $(basename $(5)).pairs && \
   SLACK_LIBERTY="$(call handoff_liberty,$(1),$(3))" SLACK_NETLIST=$(HANDOFF)/$(1)/$(1).v SLACK_TOP=$(1) \
@@ -323,8 +331,8 @@ handoff-fault-connection: $(HANDOFF_PART)/eps_part.lef $(HANDOFF_PART)/eps_part_
 # Place an east partition unmirrored in the DEF
 handoff-fault-spares: $(HANDOFF_PART)/eps_part_spares.txt
 	@mkdir -p $(HANDOFF_FAULTS)
-	@sed '/^ *- u_part1 eps_part /s/ FN ;/ N ;/' $(TOP)/final.def > $(HANDOFF_FAULTS)/unmirrored.def
-	@! cmp -s $(TOP)/final.def $(HANDOFF_FAULTS)/unmirrored.def
+	@sed '/^ *- u_part1 eps_part /s/ FN ;/ N ;/' $(HANDOFF_TOP_BUILD)/final.def > $(HANDOFF_FAULTS)/unmirrored.def
+	@! cmp -s $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_FAULTS)/unmirrored.def
 	@$(call handoff_expect,$@,$(MAKE) --no-print-directory $(HANDOFF_FAULTS)/riomar_eps_spares.txt \
 	  HANDOFF_TOP=$(HANDOFF_FAULTS) HANDOFF_SPARE_DEF=$(HANDOFF_FAULTS)/unmirrored.def,u_part1 is placed at)
 

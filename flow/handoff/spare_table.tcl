@@ -49,11 +49,30 @@ proc pin_states {inst} {
   return [lsort $states]
 }
 
-# List this level's spares in its own coordinates
+# Tell a spare that a change has taken: an input on a net or an output that drives one
+proc used {master states} {
+  foreach state $states {
+    lassign [split $state =] pin value
+    if {[string match sg13g2_tie* $master]} {
+      continue
+    }
+    if {$value ni {0 1 clock open}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# List this level's unused spares in its own coordinates
 set rows {}
+set taken {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^(spare(?:_[0-9]+)+)_(?:flop|[a-z]+_[0-9]+)$} $name -> group]} {
+    continue
+  }
+  if {[used [[$inst getMaster] getName] [pin_states $inst]]} {
+    lappend taken $name
     continue
   }
   set box [$inst getBBox]
@@ -63,7 +82,10 @@ foreach inst [$block getInsts] {
 if {[llength $rows] == 0} {
   fault "no spare cell in [$block getName]"
 }
-puts "spare table: [llength $rows] spare cells in [$block getName]"
+puts "spare table: [llength $rows] spare cells in [$block getName], [llength $taken] used ones left out"
+foreach name [lsort $taken] {
+  puts "spare table: $name is used"
+}
 
 # Place the partitions' spares through each instance's placement in the DEF
 set flips {R0 {0 0} MX {1 0} MY {0 1} R180 {1 1}}

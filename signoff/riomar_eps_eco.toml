@@ -1,0 +1,44 @@
+# Top-level sign-off of release 1.1
+include = ["signoff/riomar_eps.limits.toml", "signoff/riomar_eps_common.toml"]
+design = "$build/eco/source/design.json"
+
+# The router's check over 190,000 decap cells outlasts the default time-outs
+patience = 12
+
+[vars]
+build = "build"
+
+# The resynthesized 1.1 RTL for equivalence, and the 1.0 layout changed in metal
+[files]
+synth = "$build/eco/riomar_eps/synth.v"
+def = "$build/eco/riomar_eps/final.def"
+gds = "$build/eco/riomar_eps/final.gds"
+
+# Hold everything but metal and vias to the 1.0 layout
+[frozen]
+start = "$build/riomar_eps/final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.1 changes the function in metal and via layers only, on the spare gates that 1.0 placed"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The patch reconnects 32 nets: 9 new, 13 of 1.0's logic and 10 spare tie nets
+[[goal]]
+figure = "nets_rerouted"
+max = 32
+
+# Faults of the change, planted in the patched copy of the sources
+# A software start must ignore the stop bit of its CONTROL write
+[[fault]]
+patch = "tests/cases/faults/eco_start_stops.patch"
+fails = "bench"
