@@ -263,6 +263,16 @@ area, and the die area where a run reached GDS.
      - 
      - 
      - fill only
+   * - ``release-03``
+     - both
+     - release 1.0.1, fresh clone of ``330af40``, ``make signoff`` with the
+       release bars and ``make handoff``, PASS
+     - +0.512
+     - 0
+     - +0.061 flat
+     - 2 tracks, 1 edge
+     - 0
+     - 6,342,497 die
    * - ``eco-bench-01``
      - top
      - release 1.1 bench, 0 of 12 runs pass on 1.0 and 12 of 12 on 1.1
