@@ -22,13 +22,15 @@ Masks of release 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
 Against the filled GDS of 1.0, release 1.1 changes these masks of the top,
-and only along its 32 changed nets and the fill beside them: Metal2,
-Metal3, Metal4, Metal5, Via1, Via2, Via3 and Via4. Every other mask is the
-same shape for shape: every base layer (Activ, GatPoly, Cont, the implants
-and wells and the rest below Metal1, fill included), Metal1, TopVia1,
-TopMetal1, TopVia2 and TopMetal2. The partition ``eps_part`` does not change
-at all. ``build/eco/riomar_eps/base_layers.rpt`` lists the comparison of
-each layer.
+and only along its 32 changed nets and in the fill near them: Metal2,
+Metal3, Metal4, Metal5, Via1, Via2, Via3 and Via4, and TopMetal1 in its
+fill alone, which keeps 2 um away from the software start's path and its
+launch clock (``runs/release-04.rst``). Every other mask is the same shape
+for shape: every base layer (Activ, GatPoly, Cont, the implants and wells
+and the rest below Metal1, fill included), Metal1, TopVia1, TopVia2 and
+TopMetal2. The partition ``eps_part`` is the one of release 1.0.1.
+``build/eco/riomar_eps/base_layers.rpt`` lists the comparison of each
+layer.
 
 Outline and pins
 ----------------

@@ -930,8 +930,9 @@ sequence of scripted stages on the routed 1.0 top (``flow/eco/rules.mk``):
        database, then checks that every other net is unchanged and that
        the router found no rule, wiring or antenna fault
    * - ``eco-gds``
-     - Streams and fills the GDS as for 1.0 and compares every layer below
-       Metal1 with the 1.0 GDS
+     - Streams and fills the GDS as for 1.0, with the fill kept 2 um away
+       from the software start's path (``flow/eco/fill_keep_out.txt``),
+       and compares every layer below Metal1 with the 1.0 GDS
    * - ``signoff-eco``
      - Signs off the change with ``signoff/riomar_eps_eco.toml``, which
        holds the same limits, a ``[frozen]`` table that keeps base layers,

@@ -120,4 +120,6 @@ Not checked
 -----------
 
 The changed nets were routed without timing; their delay was judged by
-sign-off alone. The lower-layer fill bound was not part of this run.
+sign-off alone. This run had the partition's fill of 1.0. The fill keep-out
+of ``runs/fill-bound-02.rst`` came later, and ``runs/release-04.rst`` signs
+off the change and runs the fill bound on the final GDS.

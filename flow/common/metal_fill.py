@@ -13,6 +13,13 @@ top = layout.top_cell()
 dbu = layout.dbu
 with open(rules) as handle:
     settings = json.load(handle)
+
+# Take the rules that these extend, with these in place of theirs
+if "base" in settings:
+    with open(settings["base"]) as handle:
+        extended = json.load(handle)
+    extended.update({key: value for key, value in settings.items() if key != "base"})
+    settings = extended
 print(f"metal fill: {input}, top cell {top.name}")
 
 

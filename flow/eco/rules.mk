@@ -131,10 +131,18 @@ $(ECO_TOP)/route_check.rpt: $(ECO_TOP_RESULTS)/6_final.odb $(ECO_CHANGED_NETS) f
 $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_final.def $(TOP)/objects/eps_part_own.gds
 	$(ECO_ORFS) do-gds
 
-# Fill the metal layers again; the base layers keep their cells' shapes
-$(ECO_TOP)/final.gds: $(ECO_TOP_RESULTS)/6_final.gds flow/common/metal_fill.py flow/riomar_eps/metal_fill.json
-	klayout -b -r flow/common/metal_fill.py -rd input=$< -rd output=$@ -rd rules=flow/riomar_eps/metal_fill.json \
-	  2>&1 | tee $(ECO_TOP)/metal_fill.log
+# Fill the metal layers again; the base layers keep their cells' shapes.
+# The fill also keeps away from the nets of flow/eco/fill_keep_out.txt.
+$(ECO_TOP)/final.gds: $(ECO_TOP_RESULTS)/6_final.gds flow/common/metal_fill.py flow/riomar_eps/metal_fill.json \
+  flow/eco/metal_fill.json $(ECO_TOP)/fill_keep_out.tsv
+	klayout -b -r flow/common/metal_fill.py -rd input=$< -rd output=$@ -rd rules=flow/eco/metal_fill.json \
+	  -rd net_shapes=$(ECO_TOP)/fill_keep_out.tsv 2>&1 | tee $(ECO_TOP)/metal_fill.log
+
+# Write the wires of the nets that fill keeps away from
+$(ECO_TOP)/fill_keep_out.tsv: $(ECO_TOP)/final.def flow/eco/fill_keep_out.txt checks/net_shapes.tcl
+	SHAPES_LEFS="$(TOP_LEFS)" SHAPES_DEF=$(ECO_TOP)/final.def SHAPES_NETS=flow/eco/fill_keep_out.txt SHAPES_OUT=$@ \
+	  $(call timer_session,checks/net_shapes.tcl) > $(@:.tsv=.log) 2>&1
+	test -s $@
 
 # Compare every layer below Metal1 with the 1.0 GDS
 $(ECO_TOP)/base_layers.rpt: $(TOP)/final.gds $(ECO_TOP)/final.gds flow/eco/base_xor.py
