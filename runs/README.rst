@@ -273,6 +273,16 @@ area, and the die area where a run reached GDS.
      - 2 tracks, 1 edge
      - 0
      - 6,342,497 die
+   * - ``release-04``
+     - both, and 1.1
+     - fresh clone of ``8be8052``, all three sign-offs PASS with the release
+       bars, fill bound FAIL on the top of 1.1
+     - +0.512
+     - 0
+     - +0.061 flat
+     - 32 nets rerouted
+     - 0
+     - 6,342,497 die
    * - ``eco-bench-01``
      - top
      - release 1.1 bench, 0 of 12 runs pass on 1.0 and 12 of 12 on 1.1

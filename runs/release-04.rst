@@ -70,5 +70,12 @@ The top's fill of release 1.1 now keeps 2 um away from the 12 nets of that
 path with the largest share (``flow/eco/fill_keep_out.txt``), through a
 rules file of the change (``flow/eco/metal_fill.json``) that extends the
 top's. The fill of 1.0 is left as it was. With it the fill bound of the
-changed top passes (``runs/release-05.rst``), and TopMetal1 joins the masks
-that the change touches, through its fill alone.
+changed top passes in the development build, and TopMetal1 joins the masks
+that the change touches, through its fill alone::
+
+    fill-bound: PASS 243098 endpoints in 18 runs, least slack left 10.4 ps (eps_part-func-fast u_output.foreign[50]$_DFF_PN0_/D, all nets, 123.0 ps before)
+    changed metal and via layers: Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5, TopMetal1
+
+The top of 1.1 then keeps +47.9 ps under the bound on its worst setup
+path, the DAC bus, and the start register's hold path keeps +180.3 ps. The
+fix is commit ``56c8fe6``, whose clean rebuild declares release 1.1.
