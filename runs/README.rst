@@ -283,6 +283,16 @@ area, and the die area where a run reached GDS.
      - 32 nets rerouted
      - 0
      - 6,342,497 die
+   * - ``release-05``
+     - both, and 1.1
+     - release 1.1, fresh clone of ``56c8fe6``, all three sign-offs PASS
+       with the release bars, every own check PASS
+     - +0.512
+     - 0
+     - +0.061 flat
+     - 32 nets rerouted
+     - 0
+     - 6,342,497 die
    * - ``eco-bench-01``
      - top
      - release 1.1 bench, 0 of 12 runs pass on 1.0 and 12 of 12 on 1.1
