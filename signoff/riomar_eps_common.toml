@@ -1,16 +1,5 @@
-# Top-level modes, views, crossings and power, shared by both releases
-
-[[mode]]
-name = "func"
-sdc = ["constraints/riomar_eps_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/riomar_eps_shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/riomar_eps_bist.sdc"]
+# Top-level SRAM model, port budgets, crossings and power, shared by releases
+# 1.0 and 1.1 and the 2.4 GS/s grade
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -21,12 +10,6 @@ model = [
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
   "tb/eps_sram_model.sv",
 ]
-
-[[macro]]
-name = "eps_part"
-lef = "$build/eps_part/views/eps_part.lef"
-gds = "$build/eps_part/views/eps_part.gds"
-lib = { slow = "$build/eps_part/views/eps_part_slow.lib", typical = "$build/eps_part/views/eps_part_typ.lib", fast = "$build/eps_part/views/eps_part_fast.lib" }
 
 # Drive and load at every port
 [[timing.port]]

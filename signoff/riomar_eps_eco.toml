@@ -14,6 +14,25 @@ synth = "$build/eco/riomar_eps/synth.v"
 def = "$build/eco/riomar_eps/final.def"
 gds = "$build/eco/riomar_eps/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/riomar_eps_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/riomar_eps_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/riomar_eps_bist.sdc"]
+
+# Partition views of the 1.0 layout
+[[macro]]
+name = "eps_part"
+lef = "$build/eps_part/views/eps_part.lef"
+gds = "$build/eps_part/views/eps_part.gds"
+lib = { slow = "$build/eps_part/views/eps_part_slow.lib", typical = "$build/eps_part/views/eps_part_typ.lib", fast = "$build/eps_part/views/eps_part_fast.lib" }
+
 # Hold everything but metal and vias to the 1.0 layout
 [frozen]
 start = "$build/riomar_eps/final.def"

@@ -1,0 +1,53 @@
+# Top-level sign-off, 2.4 GS/s grade
+include = ["signoff/riomar_eps_2g4.limits.toml", "signoff/riomar_eps_common.toml"]
+design = "$build/2g4/source/design.json"
+
+# The router's check over 190,000 decap cells outlasts the default time-outs
+patience = 12
+
+[vars]
+build = "build"
+
+# The grade's RTL, that of release 1.1 and the grade's own patch, laid out
+# afresh at 6.666 ns in the outline and pins of release 1.1
+[files]
+synth = "$build/2g4/riomar_eps/synth.v"
+def = "$build/2g4/riomar_eps/final.def"
+gds = "$build/2g4/riomar_eps/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/riomar_eps_2g4_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/riomar_eps_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/riomar_eps_2g4_bist.sdc"]
+
+# Partition views of the grade's own partition layout, whose sign-off run
+# the levels check reads
+[[macro]]
+name = "eps_part"
+lef = "$build/2g4/eps_part/views/eps_part.lef"
+gds = "$build/2g4/eps_part/views/eps_part.gds"
+lib = { slow = "$build/2g4/eps_part/views/eps_part_slow.lib", typical = "$build/2g4/eps_part/views/eps_part_typ.lib", fast = "$build/2g4/eps_part/views/eps_part_fast.lib" }
+report = "$build/signoff/eps_part_2g4/report.json"
+
+# Faults of this design
+# Spill that wraps past lane 15 must return to lanes 0 to 4 of the next cycle
+[[fault]]
+patch = "tests/cases/faults/overlap_wrapped_lane.patch"
+fails = "bench"
+
+# A lone TAP or core reset after a BIST run must not start another run
+[[fault]]
+patch = "tests/cases/faults/tap_reset_request.patch"
+fails = "bench"
+
+# A software start must ignore the stop bit of its CONTROL write
+[[fault]]
+patch = "tests/cases/faults/grade_start_stops.patch"
+fails = "bench"
