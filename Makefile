@@ -105,3 +105,4 @@ ci-early-riomar_eps: | build/.made
 include checks/checks.mk
 include flow/handoff/rules.mk
 include flow/eco/rules.mk
+include flow/grade/rules.mk

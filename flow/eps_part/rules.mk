@@ -6,15 +6,16 @@ PART_VIEWS := $(PART)/views
 PART_RTL ?= $(shell python3 -c 'import json; print(*json.load(open("designs/eps_part.json"))["files"])')
 PART_SDC ?= constraints/eps_part_flow.sdc
 PART_VIEW_SDC ?= constraints/eps_part_views.sdc
+PART_CONFIG ?= flow/eps_part/config.mk
 PART_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/$(SRAM)_slow_1p08V_125C.lib
 PART_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
 PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/eps_part/config.mk WORK_HOME=$(CURDIR)/$(PART) \
-  SDC_FILE=$(abspath $(PART_SDC)) $(PNR_FLOW_ARGS)
+  DESIGN_CONFIG=$(abspath $(PART_CONFIG)) WORK_HOME=$(CURDIR)/$(PART) \
+  SDC_FILE=$(abspath $(PART_SDC)) SYNTH_NETLIST_FILES=$(abspath $(PART)/synth.v) $(PNR_FLOW_ARGS)
 PART_RUN = $(PART_ORFS) run
 
 # Scripts that each stage reads
-PART_FLOORPLAN_FLOW := flow/eps_part/config.mk flow/eps_part/macro_place.tcl flow/eps_part/pins.tcl \
+PART_FLOORPLAN_FLOW := $(sort flow/eps_part/config.mk $(PART_CONFIG)) flow/eps_part/macro_place.tcl flow/eps_part/pins.tcl \
   flow/eps_part/pdn.tcl flow/common/scan_swap.tcl flow/common/clock_source.tcl flow/common/make_tracks.tcl
 PART_PLACE_FLOW := flow/common/scan_stitch.tcl flow/common/clock_source.tcl
 PART_SPARE_FLOW := flow/common/spare_cells.tcl flow/common/supply_check.tcl

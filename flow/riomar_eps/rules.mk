@@ -3,9 +3,10 @@
 TOP := build/riomar_eps
 TOP_RESULTS := $(TOP)/results/ihp-sg13g2/riomar_eps/base
 TOP_SDC ?= constraints/riomar_eps_flow.sdc
+TOP_CONFIG ?= flow/riomar_eps/config.mk
 
 # Scripts that each stage reads
-TOP_FLOORPLAN_FLOW := flow/riomar_eps/config.mk flow/common/scan_swap.tcl flow/common/clock_source.tcl \
+TOP_FLOORPLAN_FLOW := $(sort flow/riomar_eps/config.mk $(TOP_CONFIG)) flow/common/scan_swap.tcl flow/common/clock_source.tcl \
   flow/riomar_eps/partition_place.tcl flow/riomar_eps/pins.tcl flow/riomar_eps/rows.tcl \
   flow/riomar_eps/regions.tcl flow/riomar_eps/pdn.tcl flow/riomar_eps/pdn_taps.tcl flow/common/make_tracks.tcl flow/common/fastroute.tcl
 TOP_PLACE_FLOW := flow/common/scan_stitch.tcl flow/common/clock_source.tcl
@@ -45,8 +46,9 @@ $(TOP)/part_views/eps_part.lef: $(TOP)/part_views/eps_part_slow.lib
 
 TOP_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_PART_VIEWS)/eps_part_slow.lib
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/riomar_eps/config.mk WORK_HOME=$(CURDIR)/$(TOP) \
-  SDC_FILE=$(abspath $(TOP_SDC)) TOP_PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) $(PNR_FLOW_ARGS)
+  DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(CURDIR)/$(TOP) \
+  SDC_FILE=$(abspath $(TOP_SDC)) TOP_PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) SYNTH_NETLIST_FILES=$(abspath $(TOP)/synth.v) \
+  TOP_OWN_GDS=$(abspath $(TOP)/objects/eps_part_own.gds) $(PNR_FLOW_ARGS)
 TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_PART_VIEWS)/eps_part.lef
 
 .PHONY: views-riomar_eps synth-riomar_eps floorplan-riomar_eps place-riomar_eps cts-riomar_eps grt-riomar_eps \
