@@ -27,6 +27,10 @@ sdc = ["constraints/eps_part_bist.sdc"]
 name = "rst_n"
 input_ns = [0.0, 4.5]
 
+# Full-rate workload
+[power]
+workload = "test=workload"
+
 # Faults of this design
 # The kernel phase must be the time since the edge, not the time to the next sample
 [[fault]]

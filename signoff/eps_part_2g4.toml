@@ -31,6 +31,10 @@ sdc = ["constraints/eps_part_2g4_bist.sdc"]
 name = "rst_n"
 input_ns = [0.0, 3.6]
 
+# Full-rate workload
+[power]
+workload = "test=workload,period_ns=6.666"
+
 # Faults of this design
 # The kernel phase must be the time since the edge, not the time to the next sample
 [[fault]]

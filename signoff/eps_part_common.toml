@@ -76,8 +76,8 @@ reason = "the layout swaps in scan flops and stitches two chains, so scan_out is
 # a TopMetal1 strap of its rail (VDD at x = 42.6 + 50.4 k, VSS at 17.4 + 50.4 k).
 [power]
 # Take the activity of the steady full-rate window, the heavier workload;
-# averaged over the whole run, the kernel load would dilute it about threefold
-workload = "test=workload"
+# averaged over the whole run, the kernel load would dilute it about threefold.
+# Each configuration names its workload run, at its own clock period.
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 sources.VDD = [

@@ -32,6 +32,10 @@ lef = "$build/eps_part/views/eps_part.lef"
 gds = "$build/eps_part/views/eps_part.gds"
 lib = { slow = "$build/eps_part/views/eps_part_slow.lib", typical = "$build/eps_part/views/eps_part_typ.lib", fast = "$build/eps_part/views/eps_part_fast.lib" }
 
+# Full-rate workload
+[power]
+workload = "test=workload"
+
 # Faults of this design
 # Spill that wraps past lane 15 must return to lanes 0 to 4 of the next cycle
 [[fault]]

@@ -36,6 +36,10 @@ gds = "$build/2g4/eps_part/views/eps_part.gds"
 lib = { slow = "$build/2g4/eps_part/views/eps_part_slow.lib", typical = "$build/2g4/eps_part/views/eps_part_typ.lib", fast = "$build/2g4/eps_part/views/eps_part_fast.lib" }
 report = "$build/signoff/eps_part_2g4/report.json"
 
+# Full-rate workload
+[power]
+workload = "test=workload,period_ns=6.666"
+
 # Faults of this design
 # Spill that wraps past lane 15 must return to lanes 0 to 4 of the next cycle
 [[fault]]

@@ -115,8 +115,8 @@ reason = "each chain shifts its ring_clk flops ahead of its clk flops, and a lat
 # VSS for even k and VDD for odd k.
 [power]
 # Take the activity of the steady full-rate window, the heavier workload;
-# averaged over the whole run, the kernel load would dilute it about threefold
-workload = "test=workload"
+# averaged over the whole run, the kernel load would dilute it about threefold.
+# Each configuration names its workload run, at its own clock period.
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 sources.VDD = [

@@ -56,6 +56,10 @@ max = 0
 figure = "nets_rerouted"
 max = 32
 
+# Full-rate workload
+[power]
+workload = "test=workload"
+
 # Faults of the change, planted in the patched copy of the sources
 # A software start must ignore the stop bit of its CONTROL write
 [[fault]]
