@@ -104,5 +104,6 @@ ci-early-riomar_eps: | build/.made
 
 include checks/checks.mk
 include flow/handoff/rules.mk
+include checks/abstract.mk
 include flow/eco/rules.mk
 include flow/grade/rules.mk

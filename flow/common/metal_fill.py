@@ -87,7 +87,18 @@ def strap_lanes(straps, box):
     unknown = set(options) - known
     if unknown:
         fail(f"cannot derive the {straps['layer_name']} straps with {' '.join(sorted(unknown))}")
-    width = float(options["-width"])
+    # Take the strap width as given, or as the grid script sets it by default
+    width = options["-width"]
+    try:
+        width = float(strap_width)
+    except NameError:
+        if width.startswith("$"):
+            defaults = re.findall(r"^\s*set\s+" + re.escape(width[1:]) + r"\s+([0-9.]+)\s*$",
+                                  open(straps["grid"]).read(), re.M)
+            if len(defaults) != 1:
+                fail(f"cannot read the default of {width} in {straps['grid']}")
+            width = defaults[0]
+        width = float(width)
     pitch = float(options["-pitch"])
     offset = float(options["-offset"])
 
@@ -187,7 +198,13 @@ if net_keep_out:
         shapes_file = net_shapes
     except NameError:
         fail("the rules keep fill away from nets, but no net_shapes file is given")
-    with open(net_keep_out["nets"]) as handle:
+    # Take the list of nets from the rules, or the one given for this layout
+    try:
+        nets_file = keep_out_nets
+    except NameError:
+        nets_file = net_keep_out["nets"]
+    print(f"metal fill: keeping {net_keep_out['distance']:g} um away from the nets of {nets_file}")
+    with open(nets_file) as handle:
         wanted = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
     found = set()
     with open(shapes_file) as handle:

@@ -116,14 +116,20 @@ $(PART)/final.v: $(PART_RESULTS)/6_final.odb
 # partition, so it is redone when the top's outline or grid changes.
 # Fill also keeps away from the nets of flow/eps_part/fill_keep_out.txt,
 # whose wires are read from the final DEF.
+#
+# A grade with wider straps of the top passes their width and its own list
+# of nets (PART_FILL_ARGS, PART_FILL_KEEP_OUT).
+PART_FILL_KEEP_OUT ?= flow/eps_part/fill_keep_out.txt
+PART_FILL_ARGS ?=
+
 $(PART)/final.gds: $(PART_RESULTS)/6_final.gds flow/common/metal_fill.py flow/eps_part/metal_fill.json \
   flow/riomar_eps/config.mk flow/riomar_eps/pdn.tcl $(PART)/fill_keep_out.tsv
 	klayout -b -r flow/common/metal_fill.py -rd input=$< -rd output=$@ -rd rules=flow/eps_part/metal_fill.json \
-	  -rd net_shapes=$(PART)/fill_keep_out.tsv 2>&1 | tee $(PART)/metal_fill.log
+	  -rd net_shapes=$(PART)/fill_keep_out.tsv $(PART_FILL_ARGS) 2>&1 | tee $(PART)/metal_fill.log
 
 # Write the wires of the nets that fill keeps away from
-$(PART)/fill_keep_out.tsv: $(PART)/final.def flow/eps_part/fill_keep_out.txt checks/net_shapes.tcl
-	SHAPES_LEFS="$(PART_LEFS)" SHAPES_DEF=$(PART)/final.def SHAPES_NETS=flow/eps_part/fill_keep_out.txt SHAPES_OUT=$@ \
+$(PART)/fill_keep_out.tsv: $(PART)/final.def $(PART_FILL_KEEP_OUT) checks/net_shapes.tcl
+	SHAPES_LEFS="$(PART_LEFS)" SHAPES_DEF=$(PART)/final.def SHAPES_NETS=$(PART_FILL_KEEP_OUT) SHAPES_OUT=$@ \
 	  $(call timer_session,checks/net_shapes.tcl) > $(@:.tsv=.log) 2>&1
 	test -s $@
 

@@ -6,6 +6,7 @@ GRADE_SOURCE := $(GRADE)/source
 GRADE_PATCHES := eco/bench.patch eco/design.patch $(wildcard eco/grade_2g4.patch)
 GRADE_PART := $(GRADE)/eps_part
 GRADE_TOP := $(GRADE)/riomar_eps
+GRADE_TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(GRADE_PART)/views/eps_part.lef
 
 # Copy the frozen sources, apply release 1.1 and the grade's patch, and
 # describe the copy at the grade's period
@@ -22,7 +23,33 @@ GRADE_MAKE = $(MAKE) --no-print-directory PART=$(GRADE_PART) TOP=$(GRADE_TOP) \
   PART_CONFIG=flow/grade/eps_part.mk TOP_CONFIG=flow/grade/riomar_eps.mk \
   PART_SDC=constraints/eps_part_2g4_flow.sdc PART_VIEW_SDC=constraints/eps_part_2g4_views.sdc \
   TOP_SDC=constraints/riomar_eps_2g4_flow.sdc TOP_PART_VIEWS=$(GRADE_PART)/views \
-  PART_RTL="$(GRADE_PART_RTL)" TOP_RTL="$(GRADE_TOP_RTL)"
+  PART_RTL="$(GRADE_PART_RTL)" TOP_RTL="$(GRADE_TOP_RTL)" TOP_STRAP_WIDTH=$(GRADE_STRAP_WIDTH) \
+  PART_FILL_KEEP_OUT=$(GRADE_PART_KEEP_OUT) \
+  PART_FILL_ARGS="-rd strap_width=$(GRADE_STRAP_WIDTH) -rd keep_out_nets=$(GRADE_PART_KEEP_OUT)" \
+  TOP_FILL_RULES=flow/grade/riomar_eps_fill.json TOP_FILL_INPUTS=$(GRADE_TOP)/fill_keep_out.tsv \
+  TOP_FILL_ARGS="-rd net_shapes=$(GRADE_TOP)/fill_keep_out.tsv"
+
+# Power grid
+#
+# The top's TopMetal2 straps carry the partitions' current west to east, and
+# the grade's 12.5% more current needs them 16 um wide, about the centrelines
+# of release 1.1's 14 um straps (doc/plan.rst, 2.4 GS/s grade). The
+# partitions' TopMetal2 fill keeps out of the wider lanes.
+GRADE_STRAP_WIDTH := 16.0
+
+# Metal fill
+#
+# Fill keeps 2 um away from the nets of each level's list. The lists are
+# written by flow/grade/fill_nets.py from the grade's own timing and fill
+# bound, and the top's also holds the clock trunk, the DAC bank's clock tap
+# and its output nets.
+GRADE_PART_KEEP_OUT := flow/grade/eps_part_fill_keep_out.txt
+GRADE_TOP_KEEP_OUT := flow/grade/riomar_eps_fill_keep_out.txt
+
+$(GRADE_TOP)/fill_keep_out.tsv: $(GRADE_TOP)/final.def $(GRADE_TOP_KEEP_OUT) checks/net_shapes.tcl
+	SHAPES_LEFS="$(GRADE_TOP_LEFS)" SHAPES_DEF=$(GRADE_TOP)/final.def SHAPES_NETS=$(GRADE_TOP_KEEP_OUT) SHAPES_OUT=$@ \
+	  $(call timer_session,checks/net_shapes.tcl) > $(@:.tsv=.log) 2>&1
+	test -s $@
 
 GRADE_TARGETS := synth-eps_part floorplan-eps_part place-eps_part cts-eps_part grt-eps_part route-eps_part \
   final-eps_part views-eps_part synth-riomar_eps floorplan-riomar_eps place-riomar_eps cts-riomar_eps \

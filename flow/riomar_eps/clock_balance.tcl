@@ -25,9 +25,16 @@ foreach group {dac_bank control crossbar spare} {
   set box [$tap getBBox]
   set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
   set added 0
+
+  # Aim the DAC bank earlier where the output budget needs it, within the
+  # skew that the flat tree allows
+  set early 0.0
+  if {$group eq "dac_bank" && [info exists ::env(CLOCK_DAC_BANK_EARLY)]} {
+    set early $::env(CLOCK_DAC_BANK_EARLY)
+  }
   for {set round 0} {$round < 40} {incr round} {
     set mean [mean_arrival $sinks]
-    set gap [expr {$target - $mean}]
+    set gap [expr {$target - $early - $mean}]
     if {$gap < $::env(CLOCK_PAD_FINE_NS) / 2} {
       break
     }

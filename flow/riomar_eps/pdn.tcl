@@ -20,10 +20,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #
 # Each rail reaches TopMetal1 through a via stack of at most two columns of
 # cuts. A stack as wide as the strap would close Metal2 to Metal5 under it.
+#
+# A layout may widen the TopMetal2 straps about the same centrelines
+# (TOP_STRAP_WIDTH), which keeps every pin shape of the 14 um straps inside
+# the wider one.
+set strap_width 14.0
+if {[info exists ::env(TOP_STRAP_WIDTH)]} {
+  set strap_width $::env(TOP_STRAP_WIDTH)
+}
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 12.0 -pitch 50.4 -offset 12.6
-add_pdn_stripe -grid core -layer TopMetal2 -width 14.0 -pitch 83.16 -offset 18.9 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch 83.16 -offset 18.9 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

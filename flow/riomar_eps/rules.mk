@@ -188,10 +188,17 @@ $(TOP)/final.def: $(TOP_RESULTS)/6_final.odb
 $(TOP)/final.v: $(TOP_RESULTS)/6_final.odb
 	cp $(TOP_RESULTS)/6_final.v $@
 
-# Fill metal in the GDS alone, which the sign-off decks allow in the top cell
-$(TOP)/final.gds: $(TOP_RESULTS)/6_final.gds flow/common/metal_fill.py flow/riomar_eps/metal_fill.json
-	klayout -b -r flow/common/metal_fill.py -rd input=$< -rd output=$@ -rd rules=flow/riomar_eps/metal_fill.json \
-	  2>&1 | tee $(TOP)/metal_fill.log
+# Fill metal in the GDS alone, which the sign-off decks allow in the top cell.
+# A layout whose fill keeps away from named nets gives its own rules and the
+# wires of those nets (TOP_FILL_RULES, TOP_FILL_INPUTS, TOP_FILL_ARGS).
+TOP_FILL_RULES ?= flow/riomar_eps/metal_fill.json
+TOP_FILL_INPUTS ?=
+TOP_FILL_ARGS ?=
+
+$(TOP)/final.gds: $(TOP_RESULTS)/6_final.gds flow/common/metal_fill.py flow/riomar_eps/metal_fill.json $(TOP_FILL_RULES) \
+  $(TOP_FILL_INPUTS)
+	klayout -b -r flow/common/metal_fill.py -rd input=$< -rd output=$@ -rd rules=$(TOP_FILL_RULES) \
+	  $(TOP_FILL_ARGS) 2>&1 | tee $(TOP)/metal_fill.log
 
 # Check the filled GDS for antennas with a run-time copy of the kit's deck
 # that counts a layer's area only while no diode is joined to the net below
