@@ -86,3 +86,36 @@ $(EQUIV_ECO_DIR)/equivalent: $(EQUIV_ECO_DIR)/job.yaml $(EQUIV_ECO_INPUTS)/ref.v
 	cd "$$(readlink -f $(@D))" && $(EQUIV_TOOL) --config job.yaml
 	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["exit_code"])' $(@D)/report.json
 	echo "riomar_eps $(EQUIV_ECO_NETLIST) equivalent to the RTL of release 1.1" > $@
+
+# Partition of the 2.4 GS/s grade, as synthesized from its RTL, against the
+# RTL of release 1.1, before it is laid out
+EQUIV_GRADE_DIR := build/2g4/equiv
+EQUIV_GRADE_INPUTS := $(EQUIV_GRADE_DIR)/inputs
+EQUIV_GRADE_SOURCE := build/2g4/source
+EQUIV_RELEASE_SOURCE := build/eco/source
+EQUIV_GRADE_BASE_RTL = $(subst $(EQUIV_GRADE_SOURCE)/rtl/,rtl/,\
+  $(patsubst $(EQUIV_GRADE_SOURCE)/rtl/eps_pkg.sv,$(EQUIV_RELEASE_SOURCE)/rtl/eps_pkg.sv,$(GRADE_PART_RTL)))
+
+.PHONY: equiv-grade
+equiv-grade: $(EQUIV_GRADE_DIR)/equivalent
+
+$(EQUIV_GRADE_INPUTS)/ref.v: $(EQUIV_RELEASE_SOURCE)/design.json $(EQUIV_GRADE_SOURCE)/designs/eps_part.json
+	@mkdir -p $(@D)
+	$(SYNTH_TOOL) ref --top eps_part --lib $(EQUIV_CELL_LIBERTY) --lib $(EQUIV_SRAM_LIBERTY) \
+	  --remove-port scan_out --findings $(@D)/ref.findings --threads $(THREADS) -o $@ $(EQUIV_GRADE_BASE_RTL)
+
+$(EQUIV_GRADE_INPUTS)/net.v: build/2g4/eps_part/synth.v $(TOOLS_DIR)equiv/remove_ports.tcl
+	@mkdir -p $(@D)
+	tclsh $(TOOLS_DIR)equiv/remove_ports.tcl $< $@ eps_part scan_out
+
+$(EQUIV_GRADE_DIR)/job.yaml: $(TOOLS_DIR)equiv/eps_part.yaml $(TOOLS_DIR)equiv.mk | build/.made
+	@mkdir -p $(@D)
+	sed -e "s|@CELL_LIBERTY@|$$(readlink -f $(EQUIV_CELL_LIBERTY))|;s|@SRAM_LIBERTY@|$$(readlink -f $(EQUIV_SRAM_LIBERTY))|" \
+	  -e "s|@THREADS@|$(THREADS)|;s|@BUDGET@|$(EQUIV_BUDGET)|" $< > $@
+
+$(EQUIV_GRADE_DIR)/equivalent: $(EQUIV_GRADE_DIR)/job.yaml $(EQUIV_GRADE_INPUTS)/ref.v $(EQUIV_GRADE_INPUTS)/net.v
+	@echo "equivalence: eps_part of the 2.4 GS/s grade against release 1.1"
+	rm -f $@ $(@D)/report.json $(@D)/equiv.log
+	cd "$$(readlink -f $(@D))" && $(EQUIV_TOOL) --config job.yaml
+	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["exit_code"])' $(@D)/report.json
+	echo "eps_part netlist of the 2.4 GS/s grade equivalent to the RTL of release 1.1" > $@
