@@ -311,6 +311,16 @@ area, and the die area where a run reached GDS.
      - 32 nets rerouted
      - 0
      - 208,153 cells, 0 added, removed or moved
+   * - ``grade-bench-01``
+     - partition
+     - grade bench at 6.666 ns, 10 of 12 runs pass, both failures in the
+       bench's own assumptions
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - sources only
 
 ``signoff.csv`` holds the figures of each level's last whole sign-off run
 with ``--record``.
