@@ -72,7 +72,8 @@ CI_TOP_VIEWS := $(CI_TOP)/part_views
 CI_TOP_BUILD := $(CI)/top_build
 
 .PHONY: ci ci-function ci-eco-function ci-floorplan ci-early-eps_part ci-early-riomar_eps
-ci: ci-function ci-eco-function ci-floorplan equiv-eps_part ci-early-eps_part ci-early-riomar_eps
+ci: ci-function ci-eco-function ci-floorplan equiv-eps_part ci-early-eps_part ci-early-riomar_eps \
+  ci-early-eps_part_2g4 ci-early-riomar_eps_2g4
 	@echo "ci: every check passed"
 
 ci-function: | build/.made
@@ -107,3 +108,4 @@ include flow/handoff/rules.mk
 include checks/abstract.mk
 include flow/eco/rules.mk
 include flow/grade/rules.mk
+include flow/grade/checks.mk

@@ -46,6 +46,7 @@ CHECK_PART_NETLIST ?= $(PART)/final.v
 CHECK_TOP_NETLIST ?= $(TOP)/final.v
 CHECK_PART_DEF ?= $(PART)/final.def
 CHECK_TOP_DEF ?= $(TOP)/final.def
+CHECK_PART_VIEWS ?= $(PART_VIEWS)
 
 # Package and testbench of the netlists' release
 CHECK_PACKAGE ?= rtl/eps_pkg.sv
@@ -57,6 +58,14 @@ CHECK_RUN_TOP_NETLIST ?= $(or $(wildcard $(TOP)/final.v),$(TOP)/placed.v)
 # Sign-off runs, whose layout netlists and extracted parasitics the flat sessions read
 CHECK_PART_SIGNOFF ?= build/signoff/eps_part
 CHECK_TOP_SIGNOFF ?= build/signoff/riomar_eps
+
+# Constraints of each level and mode: $(call check_sdc,level,mode)
+# Give another release's file with CHECK_SDC_level_mode.
+check_sdc = $(or $(CHECK_SDC_$(1)_$(2)),constraints/$(1)_$(2).sdc)
+
+# Core clock period of the netlists' release, in ns, for the simulations
+# that run at core speed
+CHECK_PERIOD_NS ?= 7.5
 
 # Corners by their Liberty names
 CHECK_CORNER_slow := slow_1p08V_125C
@@ -138,7 +147,8 @@ mbist-final:
 	$(call need,mbist-final,$(BLOCK_SOURCES) checks/mbist_tb.sv)
 	@mkdir -p $(CHECKS)/riomar_eps
 	@echo "mbist-final: memory BIST of $(CHECK_RUN_TOP_NETLIST) with $(CHECK_PART_NETLIST)"
-	@$(call simulate,mbist_tb,$(BLOCK_SOURCES) checks/mbist_tb.sv,$(CHECK_DEFINES)) 2>&1 | tee $(CHECKS)/riomar_eps/mbist.log; \
+	@$(call simulate,mbist_tb,$(BLOCK_SOURCES) checks/mbist_tb.sv,$(CHECK_DEFINES),+period_ns=$(CHECK_PERIOD_NS)) 2>&1 \
+	  | tee $(CHECKS)/riomar_eps/mbist.log; \
 	  $(call judge,mbist-final,$(CHECKS)/riomar_eps/mbist.log,mbist: PASS,$(CHECKS)/riomar_eps/mbist.verdict, on $(CHECK_RUN_TOP_NETLIST))
 	@cat $(CHECKS)/riomar_eps/mbist.verdict
 
@@ -153,12 +163,17 @@ FLAT_BLOCKS ?= u_part0 u_part1 u_part2 u_part3
 FLAT_SIGNOFF ?= $(CHECK_TOP_SIGNOFF)
 FLAT_BLOCK_SIGNOFF ?= $(CHECK_PART_SIGNOFF)
 FLAT_MODES := func shift bist
-FLAT_CORNERS := slow fast
+FLAT_CORNERS ?= slow fast
+
+# Flat timing and the clock tree can take more corners than the bounds below
+FLAT_TIMING_CORNERS ?= $(FLAT_CORNERS)
+CLOCK_CORNERS ?= $(FLAT_CORNERS)
+FLAT_INPUT_CORNERS = $(FLAT_CORNERS) $(sort $(filter-out $(FLAT_CORNERS),$(FLAT_TIMING_CORNERS) $(CLOCK_CORNERS)))
 FLAT_NETLISTS = $(FLAT_SIGNOFF)/layout/final.v $(if $(FLAT_BLOCKS),$(FLAT_BLOCK_SIGNOFF)/layout/final.v)
-flat_sdc = $(or $(FLAT_SDC_$(1)),constraints/$(FLAT_LEVEL)_$(1).sdc)
+flat_sdc = $(or $(FLAT_SDC_$(1)),$(call check_sdc,$(FLAT_LEVEL),$(1)))
 flat_mode = $(word 1,$(subst _, ,$*))
 flat_corner = $(word 2,$(subst _, ,$*))
-FLAT_INPUTS = $(FLAT_NETLISTS) $(foreach corner,$(FLAT_CORNERS),$(call check_liberty,$(corner)) \
+FLAT_INPUTS = $(FLAT_NETLISTS) $(foreach corner,$(FLAT_INPUT_CORNERS),$(call check_liberty,$(corner)) \
   $(call check_spef,$(FLAT_SIGNOFF),$(corner)) $(if $(FLAT_BLOCKS),$(call check_spef,$(FLAT_BLOCK_SIGNOFF),$(corner)))) \
   $(foreach mode,$(FLAT_MODES),$(call flat_sdc,$(mode)))
 
@@ -174,7 +189,7 @@ flat_environment = FLAT_LIBERTY="$(call check_liberty,$(flat_corner))" FLAT_NETL
 flat_session = $(flat_environment) FLAT_REPORT=$(@:.sum=.rpt) FLAT_SUMMARY=$@ \
   $(call timer_session,$(1)) 2>&1 | tee $(@:.sum=.log)
 
-FLAT_TIMING := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/timing_$(mode)_$(corner).sum))
+FLAT_TIMING := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_TIMING_CORNERS),$(FLAT)/timing_$(mode)_$(corner).sum))
 
 flat-timing: $(FLAT_TIMING)
 	@python3 checks/summarize.py --name flat-timing timing $(FLAT_TIMING) 2>&1 | tee $(FLAT)/timing.verdict
@@ -188,7 +203,7 @@ $(FLAT)/timing_%.sum: flat-inputs
 # Core clock insertion and skew, flat over both levels, against the plan's targets
 CLOCK_INSERTION_NS ?= 5.1
 CLOCK_SKEW_NS ?= 0.7
-FLAT_CLOCK := $(foreach corner,$(FLAT_CORNERS),$(FLAT)/clock_func_$(corner).sum)
+FLAT_CLOCK := $(foreach corner,$(CLOCK_CORNERS),$(FLAT)/clock_func_$(corner).sum)
 
 clock-tree: $(FLAT_CLOCK)
 	@python3 checks/summarize.py --name clock-tree clock --insertion $(CLOCK_INSERTION_NS) --skew $(CLOCK_SKEW_NS) \
@@ -208,7 +223,7 @@ decap-eps_part: DECAP_DEF = $(CHECK_PART_DEF)
 decap-eps_part: DECAP_LEFS = $(PART_LEFS)
 decap-riomar_eps: DECAP_DEF = $(CHECK_TOP_DEF)
 decap-riomar_eps: DECAP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-  $(PART_VIEWS)/eps_part.lef
+  $(CHECK_PART_VIEWS)/eps_part.lef
 
 decap-eps_part decap-riomar_eps: decap-%:
 	$(call need,decap $*,$(DECAP_DEF) $(DECAP_LEFS))
@@ -225,7 +240,7 @@ decap-eps_part decap-riomar_eps: decap-%:
 # pin of the partition. Every top shape within OVERLAP_DISTANCE of an outline
 # is listed with its run along the edge, for the coupling bound below.
 OVERLAP_DISTANCE ?= 2.0
-OVERLAP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PART_VIEWS)/eps_part.lef
+OVERLAP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECK_PART_VIEWS)/eps_part.lef
 OVERLAP_EDGES = $(CHECKS)/riomar_eps/overlap_edges.tsv
 
 overlap:
@@ -347,9 +362,9 @@ FILL_NETLISTS_eps_part = $(CHECK_PART_SIGNOFF)/layout/final.v
 FILL_NETLISTS_riomar_eps = $(CHECK_TOP_SIGNOFF)/layout/final.v
 FILL_NETLISTS_flat = $(FLAT_NETLISTS)
 FILL_BLOCKS_flat = $(FLAT_BLOCKS)
-fill_views_riomar_eps = $(PART_VIEWS)/eps_part_$(1).lib
+fill_views_riomar_eps = $(CHECK_PART_VIEWS)/eps_part_$(1).lib
 fill_liberty = $(call check_liberty,$(fill_corner)) $(call fill_views_$(fill_level),$(fill_corner))
-fill_sdc = $(if $(filter flat,$(fill_level)),$(call flat_sdc,$(fill_mode)),constraints/$(fill_level)_$(fill_mode).sdc)
+fill_sdc = $(if $(filter flat,$(fill_level)),$(call flat_sdc,$(fill_mode)),$(call check_sdc,$(fill_level),$(fill_mode)))
 fill_spef = $(call check_spef,$(FILL_SIGNOFF_$(fill_design)),$(fill_corner))
 fill_block_spef = $(call check_spef,$(FILL_SIGNOFF_eps_part),$(fill_corner))
 fill_raised = $(FILL)/raised_$(1)-$(fill_corner).spef
@@ -438,15 +453,17 @@ fill-bound: $(FILL_DESIGNS:%=$(FILL)/shapes_%.tsv) $(FILL_RUNS:%=$(FILL)/screen_
 
 # Partition utilization at the floorplan, by the floorplan check on the final layout
 UTILIZATION_FLOORPLAN ?= $(PART_RESULTS)/2_floorplan.odb.def
-UTILIZATION_INPUTS = $(UTILIZATION_FLOORPLAN) $(CHECK_PART_DEF) $(PART)/scan_chains.rpt flow/eps_part/config.mk \
+UTILIZATION_CHAINS ?= $(PART)/scan_chains.rpt
+UTILIZATION_CONFIG ?= flow/eps_part/config.mk
+UTILIZATION_INPUTS = $(UTILIZATION_FLOORPLAN) $(CHECK_PART_DEF) $(UTILIZATION_CHAINS) $(UTILIZATION_CONFIG) \
   flow/common/check_floorplan.tcl
 
 utilization:
 	$(call need,utilization eps_part,$(UTILIZATION_INPUTS))
 	@mkdir -p $(CHECKS)/eps_part
 	@echo "utilization eps_part: floorplan $(UTILIZATION_FLOORPLAN), layout $(CHECK_PART_DEF)"
-	@CHECK_LEVEL=eps_part CHECK_LEFS="$(PART_LEFS)" CHECK_CONFIG=flow/eps_part/config.mk \
-	  CHECK_FLOORPLAN=$(UTILIZATION_FLOORPLAN) CHECK_PLACED=$(CHECK_PART_DEF) CHECK_CHAINS=$(PART)/scan_chains.rpt \
+	@CHECK_LEVEL=eps_part CHECK_LEFS="$(PART_LEFS)" CHECK_CONFIG=$(UTILIZATION_CONFIG) \
+	  CHECK_FLOORPLAN=$(UTILIZATION_FLOORPLAN) CHECK_PLACED=$(CHECK_PART_DEF) CHECK_CHAINS=$(UTILIZATION_CHAINS) \
 	  openroad -exit -no_init flow/common/check_floorplan.tcl 2>&1 | tee $(CHECKS)/eps_part/utilization.log; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q '^check: all floorplan and scan targets met' $(CHECKS)/eps_part/utilization.log; then \
@@ -473,7 +490,8 @@ $(POWER)/full_rate.window: check-always
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "power: workload run on $(CHECK_RUN_TOP_NETLIST) with $(CHECK_PART_NETLIST)"
-	@$(call simulate,eps_tb,$(POWER_SOURCES),$(CHECK_DEFINES),+test=workload) 2>&1 | tee $(@D)/full_rate_run.log; \
+	@$(call simulate,eps_tb,$(POWER_SOURCES),$(CHECK_DEFINES),+test=workload +period_ns=$(CHECK_PERIOD_NS)) 2>&1 \
+	  | tee $(@D)/full_rate_run.log; \
 	  $(call judge,power,$(@D)/full_rate_run.log,BENCH PASS,$(@D)/full_rate_run.verdict)
 	@sed -n 's/^FIGURE steady_start_ns //p; s/^FIGURE steady_end_ns //p' $(@D)/full_rate_run.log | paste -sd ' ' > $@
 	@test "$$(wc -w < $@)" -eq 2 || { echo "power: FAIL the workload run gave no steady window"; exit 1; }
@@ -481,7 +499,8 @@ $(POWER)/full_rate.window: check-always
 $(POWER)/full_rate.vcd: $(POWER)/full_rate.window
 	@echo "power: dumping the full-rate window, $$(cat $<) ns"
 	@$(call simulate,eps_tb power_window,$(POWER_SOURCES) checks/power_window.sv,$(CHECK_DEFINES),+test=workload \
-	  +vcd=$@ +from_ns=$$(cut -d' ' -f1 $<) +to_ns=$$(cut -d' ' -f2 $<)) 2>&1 | tee $(@D)/full_rate_dump.log; \
+	  +period_ns=$(CHECK_PERIOD_NS) +vcd=$@ +from_ns=$$(cut -d' ' -f1 $<) +to_ns=$$(cut -d' ' -f2 $<)) 2>&1 \
+	  | tee $(@D)/full_rate_dump.log; \
 	  $(call judge,power,$(@D)/full_rate_dump.log,power: PASS,$(@D)/full_rate_dump.verdict)
 
 $(POWER)/scan_shift.vcd: check-always
@@ -508,7 +527,7 @@ POWER_INPUTS = $(POWER_NETLISTS_$*) $(call check_spef,$(POWER_SIGNOFF_$*),typ) \
 # Run one power session: $(call power_session,workload,vcd,scope,mode)
 power_session = FLAT_LIBERTY="$(call check_liberty,typ)" FLAT_NETLISTS="$(POWER_NETLISTS_$*)" FLAT_TOP=$* \
   FLAT_TOP_SPEF=$(call check_spef,$(POWER_SIGNOFF_$*),typ) FLAT_BLOCKS="$(POWER_BLOCKS_$*)" \
-  FLAT_BLOCK_SPEF=$(call check_spef,$(CHECK_PART_SIGNOFF),typ) FLAT_SDC=constraints/$*_$(4).sdc \
+  FLAT_BLOCK_SPEF=$(call check_spef,$(CHECK_PART_SIGNOFF),typ) FLAT_SDC=$(call check_sdc,$*,$(4)) \
   POWER_WORKLOAD=$(1) POWER_VCD=$(2) POWER_SCOPE=$(3)$(POWER_SCOPE_$*) POWER_REPORT=$(@:.sum=.rpt) POWER_SUMMARY=$@ \
   $(call timer_session,checks/power.tcl) 2>&1 | tee $(@:.sum=.log)
 

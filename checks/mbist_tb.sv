@@ -62,8 +62,15 @@ module mbist_tb;
 
   `include "clock.svh"
 
-  // Run the clocks at their nominal periods with unrelated phases
-  initial run_clock(bus.clk, 0.37, 3.75);
+  // Run the clocks at their nominal periods with unrelated phases, the core
+  // clock at the release's period (+period_ns)
+  real period_ns = 7.5;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    $display("mbist: core clock at %0.3f ns", period_ns);
+    run_clock(bus.clk, 0.37, period_ns / 2.0);
+  end
   initial run_clock(bus.ring_clk, 1.93, 20.0);
   initial run_clock(bus.tck, 3.11, 25.0);
 

@@ -311,6 +311,16 @@ area, and the die area where a run reached GDS.
      - 32 nets rerouted
      - 0
      - 208,153 cells, 0 added, removed or moved
+   * - ``grade-baseline-01``
+     - both, 1.1 at 6.666 ns
+     - flat timing and fill bound of the 1.1 layouts with the grade's
+       constraints, FAIL
+     - -0.321 flat (``dac_data[77]``)
+     - -0.667 flat
+     - +0.061 flat
+     - not routed
+     - not run
+     - -811.5 ps left with the fill bound (``rise_time[35]``)
    * - ``grade-bench-01``
      - partition
      - grade bench at 6.666 ns, 10 of 12 runs pass, both failures in the
