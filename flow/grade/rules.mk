@@ -60,3 +60,26 @@ grade-source: $(GRADE_SOURCE)/design.json
 
 $(addprefix grade-,$(GRADE_TARGETS)): grade-%: $(GRADE_SOURCE)/design.json
 	$(GRADE_MAKE) $*
+
+# Continuous integration
+#
+# The early sign-off of both levels of the grade: the partition on its placed
+# database, and the top on its synthesized netlist with partition views
+# written from the partition's global-routed database.
+CI_GRADE_TOP := $(CI)/riomar_eps_2g4
+CI_GRADE_BUILD := $(CI)/grade_build
+
+.PHONY: ci-early-eps_part_2g4 ci-early-riomar_eps_2g4
+ci-early-eps_part_2g4: grade-place-eps_part
+	@mkdir -p $(CI)
+	signoff run signoff/eps_part_2g4.toml --early $(GRADE_PART)/placed.def -j $(CI_JOBS) --out $(CI)/early-eps_part_2g4
+
+ci-early-riomar_eps_2g4: $(GRADE_SOURCE)/design.json
+	@mkdir -p $(CI)
+	$(GRADE_MAKE) TOP=$(CI_GRADE_TOP) TOP_PART_VIEWS=$(CI_GRADE_TOP)/part_views synth-riomar_eps views-riomar_eps
+	@mkdir -p $(CI_GRADE_BUILD)/2g4/eps_part $(CI_GRADE_BUILD)/2g4/riomar_eps
+	ln -sfn $(abspath $(CI_GRADE_TOP)/part_views) $(CI_GRADE_BUILD)/2g4/eps_part/views
+	ln -sfn $(abspath $(GRADE_SOURCE)) $(CI_GRADE_BUILD)/2g4/source
+	ln -sf $(abspath $(CI_GRADE_TOP)/synth.v) $(CI_GRADE_BUILD)/2g4/riomar_eps/synth.v
+	signoff run signoff/riomar_eps_2g4.toml -D build=$(CI_GRADE_BUILD) --early $(CI_GRADE_TOP)/synth.v -j $(CI_JOBS) \
+	  --out $(CI)/early-riomar_eps_2g4

@@ -35,10 +35,10 @@ TOP_VIEW_SRAM_typ := typ_1p20V_25C
 TOP_VIEWS := $(TOP_PART_VIEWS)/eps_part.lef $(foreach corner,slow fast typ,$(TOP_PART_VIEWS)/eps_part_$(corner).lib)
 
 $(TOP)/part_views/eps_part_%.lib: $(PART_RESULTS)/5_1_grt.odb flow/riomar_eps/part_views.tcl \
-  constraints/eps_part_views.sdc $(SRAM_VIEWS)
+  $(PART_VIEW_SDC) $(SRAM_VIEWS)
 	@mkdir -p $(@D)
 	VIEW_LIBERTY="$(PLATFORM_DIR)/lib/$(TOP_VIEW_CELLS_$*).lib $(KIT)/$(SRAM)_$(TOP_VIEW_SRAM_$*).lib" \
-	  VIEW_ODB=$(PART_RESULTS)/5_1_grt.odb VIEW_SDC=constraints/eps_part_views.sdc VIEW_CORNER=$* \
+	  VIEW_ODB=$(PART_RESULTS)/5_1_grt.odb VIEW_SDC=$(PART_VIEW_SDC) VIEW_CORNER=$* \
 	  VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(@D)/eps_part.lef) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_EXE) -threads $(THREADS) -no_init -exit flow/riomar_eps/part_views.tcl 2>&1 | tee $(@D)/eps_part_$*.log
 
