@@ -7,8 +7,10 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(SCAN_CHAINS)
 
-# Synchronizer first stages may not end a segment, and spares join no chain
-set sync_first {(^|[./])meta(\\?\[|\$|$)|reset_sync\\?[./]stages\\?\[0}
+# Synchronizer first stages may not end a segment, and spares join no chain.
+# Nor may an SRAM's output register, which takes the unwritten SRAM's unknown
+# data after reset and would drive it onto scan_out.
+set sync_first {(^|[./])meta(\\?\[|\$|$)|reset_sync\\?[./]stages\\?\[0|u_ram\\?[./]read_data\\?\[}
 set excluded {spare}
 
 proc instance_center {inst} {
