@@ -443,6 +443,11 @@ $(FILL)/slack_%.txt: $(FILL)/plan_%.tsv
 	  | tee $(@:.txt=.log)
 	@test -s $@ || { echo "fill-bound: FAIL $@ was not written"; exit 1; }
 
+# Screen every run alone, for a layout that chooses the nets its fill keeps
+# away from (a large FILL_LIMIT writes the path of every short endpoint)
+.PHONY: fill-screens
+fill-screens: $(FILL_DESIGNS:%=$(FILL)/shapes_%.tsv) $(FILL_RUNS:%=$(FILL)/screen_%.tsv)
+
 fill-bound: $(FILL_DESIGNS:%=$(FILL)/shapes_%.tsv) $(FILL_RUNS:%=$(FILL)/screen_%.tsv) \
   $(FILL_RUNS:%=$(FILL)/plan_%.tsv) $(FILL_RUNS:%=$(FILL)/slack_%.txt)
 	@python3 checks/fill_bound.py report --runs $(FILL_RUNS) --screens $(FILL_RUNS:%=$(FILL)/screen_%.tsv) \

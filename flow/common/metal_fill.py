@@ -203,7 +203,6 @@ if net_keep_out:
         nets_file = keep_out_nets
     except NameError:
         nets_file = net_keep_out["nets"]
-    print(f"metal fill: keeping {net_keep_out['distance']:g} um away from the nets of {nets_file}")
     with open(nets_file) as handle:
         wanted = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
     found = set()
@@ -216,8 +215,8 @@ if net_keep_out:
                 net_wires[fields[2]].insert(pya.Box(x1, y1, x2, y2))
     missing = sorted(wanted - found)
     if missing:
-        fail(f"{len(missing)} nets of {net_keep_out['nets']} have no wire in {shapes_file}: {', '.join(missing[:5])}")
-    print(f"metal fill: keeps {net_keep_out['distance']:g} um away from {len(found)} nets of {net_keep_out['nets']}")
+        fail(f"{len(missing)} nets of {nets_file} have no wire in {shapes_file}: {', '.join(missing[:5])}")
+    print(f"metal fill: keeps {net_keep_out['distance']:g} um away from {len(found)} nets of {nets_file}")
 
 for name, rule in settings["layers"].items():
     # Keep fill inside the die by the edge margin

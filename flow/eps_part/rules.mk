@@ -121,9 +121,10 @@ $(PART)/final.v: $(PART_RESULTS)/6_final.odb
 # of nets (PART_FILL_ARGS, PART_FILL_KEEP_OUT).
 PART_FILL_KEEP_OUT ?= flow/eps_part/fill_keep_out.txt
 PART_FILL_ARGS ?=
+PART_FILL_INPUTS ?=
 
 $(PART)/final.gds: $(PART_RESULTS)/6_final.gds flow/common/metal_fill.py flow/eps_part/metal_fill.json \
-  flow/riomar_eps/config.mk flow/riomar_eps/pdn.tcl $(PART)/fill_keep_out.tsv
+  flow/riomar_eps/config.mk flow/riomar_eps/pdn.tcl $(PART)/fill_keep_out.tsv $(PART_FILL_INPUTS)
 	klayout -b -r flow/common/metal_fill.py -rd input=$< -rd output=$@ -rd rules=flow/eps_part/metal_fill.json \
 	  -rd net_shapes=$(PART)/fill_keep_out.tsv $(PART_FILL_ARGS) 2>&1 | tee $(PART)/metal_fill.log
 

@@ -13,6 +13,8 @@ parser.add_argument("--level", required=True, choices=["eps_part", "riomar_eps"]
 parser.add_argument("--margin", type=float, default=0.0, help="slack in ns that an endpoint keeps over its bound")
 parser.add_argument("--def", dest="def_file", help="final DEF, whose nets the patterns pick")
 parser.add_argument("--patterns", nargs="*", default=[], help="regular expressions of nets always kept clear")
+parser.add_argument("--port-inputs", nargs="*", default=[],
+                    help="regular expressions of output ports whose driver's input nets are kept clear too")
 parser.add_argument("--list", required=True, help="the list, read and written again")
 parser.add_argument("--note", default="", help="the run that the list comes from")
 arguments = parser.parse_args()
@@ -85,25 +87,63 @@ for run in arguments.runs:
     say(f"{run}: {len(short)} endpoints short by a margin of {arguments.margin:g} ns, "
         f"{len(nets)} nets on their paths")
 
-# Add the nets that the patterns pick from the layout
-if arguments.patterns:
-    if not arguments.def_file or not os.path.exists(arguments.def_file or ""):
-        fail("patterns need the final DEF")
-    names = set()
-    with open(arguments.def_file) as handle:
+# Read every net of the layout with its connections
+def read_nets(path):
+    nets = {}
+    statement = []
+    with open(path) as handle:
         inside = False
         for line in handle:
             if line.startswith("NETS "):
                 inside = True
-            elif line.startswith("END NETS"):
+                continue
+            if not inside:
+                continue
+            if line.startswith("END NETS"):
                 break
-            elif inside and line.lstrip().startswith("- "):
-                names.add(line.split()[1].replace("\\", ""))
+            statement.append(line)
+            if not line.rstrip().endswith(";"):
+                continue
+            text = " ".join(statement)
+            statement = []
+            head = text.split(" + ", 1)[0]
+            words = head.split()
+            if words[:1] != ["-"]:
+                fail(f"cannot read the net statement {text[:80]}")
+            name = words[1].replace("\\", "")
+            nets[name] = [(instance.replace("\\", ""), pin)
+                          for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+    return nets
+
+
+# Add the nets that the patterns pick from the layout, and the input nets of
+# the buffers that drive the chosen output ports
+if arguments.patterns or arguments.port_inputs:
+    if not arguments.def_file or not os.path.exists(arguments.def_file):
+        fail("patterns need the final DEF")
+    nets = read_nets(arguments.def_file)
     for pattern in arguments.patterns:
-        picked = {name for name in names if re.fullmatch(pattern, name)}
+        picked = {name for name in nets if re.fullmatch(pattern, name)}
         if not picked:
             fail(f"no net of {arguments.def_file} matches {pattern}")
         say(f"{len(picked)} nets match {pattern}")
+        found |= picked
+    inputs = {}
+    for name, connections in nets.items():
+        for instance, pin in connections:
+            inputs.setdefault(instance, []).append((pin, name))
+    for pattern in arguments.port_inputs:
+        picked = set()
+        for name, connections in nets.items():
+            if not any(instance == "PIN" and re.fullmatch(pattern, pin) for instance, pin in connections):
+                continue
+            found.add(name)
+            for instance, pin in connections:
+                if instance != "PIN" and pin in ("X", "Y", "Q"):
+                    picked |= {net for other, net in inputs[instance] if other == "A"}
+        if not picked:
+            fail(f"no port of {arguments.def_file} matching {pattern} has a buffered driver")
+        say(f"{len(picked)} driver input nets of the ports {pattern}")
         found |= picked
 
 # Write the list

@@ -9,5 +9,15 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../riomar_eps/config.mk
 # 6.666 ns (doc/plan.rst, 2.4 GS/s grade).
 export CLOCK_DAC_BANK_EARLY = 0.25
 
+# Power grid
+#
+# The TopMetal2 straps carry the partitions' current west to east, and the
+# grade's 12.5% more current needs them wider, about the centrelines of
+# release 1.1's 14 um straps (doc/plan.rst, 2.4 GS/s grade). The grid gives
+# the strap in the channel between the partition rows half the strap width
+# where it fits, and a quarter where it does not, so 15 um is the widest
+# strap whose channel strap (7.5 um) still covers release 1.1's (7 um).
+export TOP_STRAP_WIDTH = 15.0
+
 # Final GDS: the grade's own partition shapes and the SRAM from the kit
 export ADDITIONAL_GDS = $(TOP_OWN_GDS) $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds

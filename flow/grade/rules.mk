@@ -23,19 +23,18 @@ GRADE_MAKE = $(MAKE) --no-print-directory PART=$(GRADE_PART) TOP=$(GRADE_TOP) \
   PART_CONFIG=flow/grade/eps_part.mk TOP_CONFIG=flow/grade/riomar_eps.mk \
   PART_SDC=constraints/eps_part_2g4_flow.sdc PART_VIEW_SDC=constraints/eps_part_2g4_views.sdc \
   TOP_SDC=constraints/riomar_eps_2g4_flow.sdc TOP_PART_VIEWS=$(GRADE_PART)/views \
-  PART_RTL="$(GRADE_PART_RTL)" TOP_RTL="$(GRADE_TOP_RTL)" TOP_STRAP_WIDTH=$(GRADE_STRAP_WIDTH) \
-  PART_FILL_KEEP_OUT=$(GRADE_PART_KEEP_OUT) \
+  PART_RTL="$(GRADE_PART_RTL)" TOP_RTL="$(GRADE_TOP_RTL)" \
+  PART_FILL_KEEP_OUT=$(GRADE_PART_KEEP_OUT) PART_FILL_INPUTS=flow/grade/riomar_eps.mk \
   PART_FILL_ARGS="-rd strap_width=$(GRADE_STRAP_WIDTH) -rd keep_out_nets=$(GRADE_PART_KEEP_OUT)" \
   TOP_FILL_RULES=flow/grade/riomar_eps_fill.json TOP_FILL_INPUTS=$(GRADE_TOP)/fill_keep_out.tsv \
   TOP_FILL_ARGS="-rd net_shapes=$(GRADE_TOP)/fill_keep_out.tsv"
 
 # Power grid
 #
-# The top's TopMetal2 straps carry the partitions' current west to east, and
-# the grade's 12.5% more current needs them 16 um wide, about the centrelines
-# of release 1.1's 14 um straps (doc/plan.rst, 2.4 GS/s grade). The
-# partitions' TopMetal2 fill keeps out of the wider lanes.
-GRADE_STRAP_WIDTH := 16.0
+# The top's TopMetal2 straps are TOP_STRAP_WIDTH wide (flow/grade/riomar_eps.mk),
+# and the partitions' TopMetal2 fill keeps out of the wider lanes, so the
+# partition's fill follows that file.
+GRADE_STRAP_WIDTH := $(shell sed -n 's/^export TOP_STRAP_WIDTH = //p' flow/grade/riomar_eps.mk)
 
 # Metal fill
 #
@@ -45,6 +44,29 @@ GRADE_STRAP_WIDTH := 16.0
 # and its output nets.
 GRADE_PART_KEEP_OUT := flow/grade/eps_part_fill_keep_out.txt
 GRADE_TOP_KEEP_OUT := flow/grade/riomar_eps_fill_keep_out.txt
+
+# Choose the nets from the grade's own fill-bound screens, which raise every
+# net by its bound at once: the data nets of every path left short by less
+# than GRADE_FILL_MARGIN, and the clock nets that its two sides do not share.
+# The top adds its clock trunk, the DAC bank's clock tap and pads, and the
+# bank's outputs. The lists only grow. Give the sign-off runs to read with
+# CHECK_PART_SIGNOFF and CHECK_TOP_SIGNOFF, and rebuild the fill afterwards.
+GRADE_FILL_PLAN := $(GRADE)/fill-plan
+GRADE_FILL_MARGIN := 0.03
+GRADE_FILL_RUNS = $(foreach level,eps_part riomar_eps flat,$(foreach mode,func shift bist,\
+  $(foreach corner,slow fast,$(level)-$(mode)-$(corner))))
+GRADE_TOP_FILL_PATTERNS := clk 'clock_trunk_[0-9]+_out' 'clock_pad_dac_bank[0-9]*' clock_tap_dac_bank_out \
+  'clknet_.*_clock_tap_dac_bank_out'
+grade_fill_nets = python3 flow/grade/fill_nets.py --fill $(GRADE_FILL_PLAN)/fill --level $(1) \
+  --runs $(filter $(1)-% flat-%,$(GRADE_FILL_RUNS)) --margin $(GRADE_FILL_MARGIN) \
+  --note "from make grade-fill-nets, a margin of $(GRADE_FILL_MARGIN) ns"
+
+.PHONY: grade-fill-nets
+grade-fill-nets: $(GRADE_SOURCE)/design.json
+	$(MAKE) --no-print-directory checks-2g4-fill-screens CHECKS=$(GRADE_FILL_PLAN) FILL_LIMIT=100000 FILL_COUNT=2000
+	$(call grade_fill_nets,eps_part) --list $(GRADE_PART_KEEP_OUT)
+	$(call grade_fill_nets,riomar_eps) --def $(GRADE_TOP)/final.def --patterns $(GRADE_TOP_FILL_PATTERNS) \
+	  --port-inputs 'dac_data\[[0-9]+\]' --list $(GRADE_TOP_KEEP_OUT)
 
 $(GRADE_TOP)/fill_keep_out.tsv: $(GRADE_TOP)/final.def $(GRADE_TOP_KEEP_OUT) checks/net_shapes.tcl
 	SHAPES_LEFS="$(GRADE_TOP_LEFS)" SHAPES_DEF=$(GRADE_TOP)/final.def SHAPES_NETS=$(GRADE_TOP_KEEP_OUT) SHAPES_OUT=$@ \
