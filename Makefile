@@ -109,3 +109,4 @@ include checks/abstract.mk
 include flow/eco/rules.mk
 include flow/grade/rules.mk
 include flow/grade/checks.mk
+include flow/grade/handoff.mk

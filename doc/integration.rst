@@ -415,6 +415,96 @@ Level           Mode     Sign-off port paths compared   Largest difference (ps)
 ``eps_part``    bist     4,372 slow, 4,371 typ, fast    0.001
 ==============  =======  =============================  ===========================
 
+2.4 GS/s grade
+--------------
+
+Release 1.2 is the 2.4 GS/s grade of the block. It has the function of
+release 1.1, and both levels are laid out afresh with the core clock at
+6.666 ns (150 MHz) instead of 7.5 ns, so the 16 samples of each cycle
+reach the DAC at 2.4 GS/s. This section gives what differs from 1.1 for
+the chip. The figures in the other sections are those of 1.1.
+
+The grade fits the place of 1.1 in the chip. The outline (3561.6 x
+1780.8 um), the 270 signal pins with their shapes and layers, the north
+supply spurs and the ten tap points of the IR analysis are those of 1.1.
+``make abstract-check`` (``checks/abstract.mk``) holds the grade's abstract
+to the one of 1.1 for the outline, every signal pin shape, the supply
+shapes and the place of each tap on its rail.
+
+Supply straps
+~~~~~~~~~~~~~
+
+The TopMetal2 straps are 15 um wide instead of 14 um, about the same
+centrelines (y = 37.8 + 41.58 k um), because the grade draws more current
+through them. The ``VDD`` strap in the channel between the partition rows
+(y = 1186 um) is 7.5 um wide instead of 7 um. Every supply pin shape of 1.1
+therefore lies inside a pin shape of the grade of the same net, and the
+north spurs keep their 14 um. Connect your grid to the same ten taps as for
+1.1 (see Supply).
+
+Modes and budgets
+~~~~~~~~~~~~~~~~~
+
+The grade is signed off in the same three modes, with these constraints.
+The top's ``shift`` mode keeps the constraints of 1.0, since the chains
+shift at 40 ns in every release.
+
+======  ========================================  ======================================
+Mode    ``riomar_eps``                            ``eps_part``
+======  ========================================  ======================================
+func    ``constraints/riomar_eps_2g4_func.sdc``   ``constraints/eps_part_2g4_func.sdc``
+shift   ``constraints/riomar_eps_shift.sdc``      ``constraints/eps_part_2g4_shift.sdc``
+bist    ``constraints/riomar_eps_2g4_bist.sdc``   ``constraints/eps_part_2g4_bist.sdc``
+======  ========================================  ======================================
+
+The top's budgets are those of 1.1 with the core period at 6.666 ns. A
+budget that counts from the mean register arrival counts from the grade's
+own arrival, which comes from its new clock tree, so take it from the
+grade's plain SDC files and never from those of 1.1.
+
+=============================  ==============================================
+Ports                          Budget at 6.666 ns
+=============================  ==============================================
+``dac_data*``                  Valid at the west edge 2.7 ns before the next
+                               edge at the ``clk`` pin, which with the
+                               0.22 ns setup uncertainty is 3.746 ns after
+                               the launching edge. Hold is counted with 0 ns.
+``start``                      Arrives 4.1 ns after the mean ``clk`` arrival
+``ring_in_*``, ``ring_out_*``  Half the 40 ns ring period on each side
+``tms``, ``tdi``, ``tdo``      Half the 50 ns TCK period, ``tdo`` from the
+                               falling edge
+``scan_in*``, ``scan_out*``    1 ns from the mean ``clk`` arrival in ``func``
+                               and ``bist``, half the 40 ns shift period in
+                               ``shift``
+Reset pins                     Bounded to one core period, 6.666 ns, with no
+                               hold check
+=============================  ==============================================
+
+The crossings between ``clk`` and ``ring_clk`` and between ``clk`` and
+``tck`` are bounded to one core period too, 6.666 ns. For a flat analysis
+of the block, the partition's inputs and outputs keep their 4.5 ns, and
+``rst_n`` of the partition has 3.6 ns of the 6.446 ns that the port and
+the top's register share. Its ``scan_en`` and ``test_mode`` have 3 ns.
+
+Views of the grade
+~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the views of the grade into
+``build/2g4/handoff/<level>/`` beside those of 1.1, and ``make handoff-2g4``
+writes them alone. The files have the same names and kinds of content as
+those of 1.1 (see Hand-off views), and ``build/2g4/handoff/contents.txt``
+lists them with their sizes and checksums. The SPEF files come from the
+grade's own sign-off runs, and each plain SDC file is checked against the
+port slacks of those runs in the same way as for 1.1. The top's timing views
+are written with ``constraints/riomar_eps_2g4_views.sdc``, and the
+integration check times
+wrappers clocked at 6.666 ns (``flow/handoff/riomar_eps_2g4_wrapper.sdc``
+and ``flow/handoff/eps_part_2g4_wrapper.sdc``). Note that the views of the
+two releases must not be mixed in one analysis.
+
+The grade's spare list holds all 2,088 spare cells of both levels, because
+the grade uses none of them.
+
 What was not checked
 --------------------
 

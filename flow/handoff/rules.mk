@@ -8,12 +8,34 @@ HANDOFF_MODES := func shift bist
 HANDOFF_KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds
 
 # Hand the top off as release 1.1, the layout of 1.0 changed in metal, and
-# the partition as it was built
+# the partition as it was built. A top laid out afresh, like the one of 1.0,
+# is handed off from the top flow's results (HANDOFF_TOP_FLOW=top).
+HANDOFF_TOP_FLOW ?= eco
+ifeq ($(HANDOFF_TOP_FLOW),eco)
 HANDOFF_TOP_BUILD := $(ECO_TOP)
 HANDOFF_TOP_RESULTS := $(ECO_TOP_RESULTS)
 HANDOFF_TOP_RUN = $(ECO_ORFS) run
+else ifeq ($(HANDOFF_TOP_FLOW),top)
+HANDOFF_TOP_BUILD := $(TOP)
+HANDOFF_TOP_RESULTS := $(TOP_RESULTS)
+HANDOFF_TOP_RUN = $(TOP_ORFS) run
+else
+$(error HANDOFF_TOP_FLOW is eco or top, not $(HANDOFF_TOP_FLOW))
+endif
+
 HANDOFF_SIGNOFF_eps_part := build/signoff/eps_part
 HANDOFF_SIGNOFF_riomar_eps := build/signoff/riomar_eps_eco
+
+# Sign-off constraints of each level and mode, and the wrappers' constraints
+# for the integration check
+HANDOFF_SDC_eps_part_func ?= constraints/eps_part_func.sdc
+HANDOFF_SDC_eps_part_shift ?= constraints/eps_part_shift.sdc
+HANDOFF_SDC_eps_part_bist ?= constraints/eps_part_bist.sdc
+HANDOFF_SDC_riomar_eps_func ?= constraints/riomar_eps_func.sdc
+HANDOFF_SDC_riomar_eps_shift ?= constraints/riomar_eps_shift.sdc
+HANDOFF_SDC_riomar_eps_bist ?= constraints/riomar_eps_bist.sdc
+HANDOFF_WRAPPER_SDC_eps_part ?= flow/handoff/eps_part_wrapper.sdc
+HANDOFF_WRAPPER_SDC_riomar_eps ?= flow/handoff/riomar_eps_wrapper.sdc
 
 HANDOFF_MODE_CORNERS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 
@@ -81,19 +103,20 @@ $(HANDOFF_TOP)/riomar_eps_supply.v: $(HANDOFF_TOP_RESULTS)/6_final.odb flow/hand
 
 # Write the top's timing view of each corner in a session of its own, with
 # the partition's view of the same corner, and the abstract with the typical one
-HANDOFF_TOP_VIEW_SDC := constraints/riomar_eps_views.sdc constraints/riomar_eps_margins.sdc constraints/riomar_eps_ports.sdc
+HANDOFF_TOP_VIEW_SDC ?= constraints/riomar_eps_views.sdc
+HANDOFF_TOP_VIEW_INPUTS = $(HANDOFF_TOP_VIEW_SDC) constraints/riomar_eps_margins.sdc constraints/riomar_eps_ports.sdc
 HANDOFF_TOP_VIEW_RUN = $(HANDOFF_TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/write_views.tcl \
-  VIEW_SDC=$(abspath constraints/riomar_eps_views.sdc)
+  VIEW_SDC=$(abspath $(HANDOFF_TOP_VIEW_SDC))
 
 $(HANDOFF_TOP)/riomar_eps_slow.lib $(HANDOFF_TOP)/riomar_eps_fast.lib: $(HANDOFF_TOP)/riomar_eps_%.lib: \
   $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP)/riomar_eps_%.spef $(TOP_PART_VIEWS)/eps_part_%.lib \
-  $(HANDOFF_TOP_VIEW_SDC) flow/handoff/write_views.tcl
+  $(HANDOFF_TOP_VIEW_INPUTS) flow/handoff/write_views.tcl
 	$(HANDOFF_TOP_VIEW_RUN) RUN_LOG_NAME_STEM=handoff_views_$* CORNERS=$* \
 	  VIEW_SPEF=$(abspath $(HANDOFF_TOP)/riomar_eps_$*.spef) VIEW_LIB=$(abspath $@)
 
 $(HANDOFF_TOP)/riomar_eps_typ.lib $(HANDOFF_TOP)/riomar_eps.lef &: \
   $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP)/riomar_eps_typ.spef $(TOP_PART_VIEWS)/eps_part_typ.lib \
-  $(HANDOFF_TOP_VIEW_SDC) flow/handoff/write_views.tcl
+  $(HANDOFF_TOP_VIEW_INPUTS) flow/handoff/write_views.tcl
 	$(HANDOFF_TOP_VIEW_RUN) RUN_LOG_NAME_STEM=handoff_views_typ CORNERS=typ \
 	  VIEW_SPEF=$(abspath $(HANDOFF_TOP)/riomar_eps_typ.spef) VIEW_LIB=$(abspath $(HANDOFF_TOP)/riomar_eps_typ.lib) \
 	  VIEW_LEF=$(abspath $(HANDOFF_TOP)/riomar_eps.lef)
@@ -116,13 +139,13 @@ $(HANDOFF_PART)/eps_part_%_arrival.tcl: $(PART_RESULTS)/6_final.odb $(wildcard c
   flow/handoff/clock_arrival.tcl
 	@mkdir -p $(@D)
 	$(PART_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/clock_arrival.tcl RUN_LOG_NAME_STEM=handoff_arrival_$* CORNERS=$* \
-	  ARRIVAL_SPEF=$(abspath $(PART_RESULTS)/6_final.spef) ARRIVAL_SDC=$(abspath constraints/eps_part_func.sdc) \
+	  ARRIVAL_SPEF=$(abspath $(PART_RESULTS)/6_final.spef) ARRIVAL_SDC=$(abspath $(HANDOFF_SDC_eps_part_func)) \
 	  ARRIVAL_FILE=$(abspath $@)
 
 $(HANDOFF_TOP)/riomar_eps_%_arrival.tcl: $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP)/riomar_eps_%.spef \
   $(TOP_PART_VIEWS)/eps_part_%.lib $(wildcard constraints/riomar_eps_*.sdc) flow/handoff/clock_arrival.tcl
 	$(HANDOFF_TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/clock_arrival.tcl RUN_LOG_NAME_STEM=handoff_arrival_$* CORNERS=$* \
-	  ARRIVAL_SPEF=$(abspath $(HANDOFF_TOP)/riomar_eps_$*.spef) ARRIVAL_SDC=$(abspath constraints/riomar_eps_func.sdc) \
+	  ARRIVAL_SPEF=$(abspath $(HANDOFF_TOP)/riomar_eps_$*.spef) ARRIVAL_SDC=$(abspath $(HANDOFF_SDC_riomar_eps_func)) \
 	  ARRIVAL_FILE=$(abspath $@)
 
 # List the spare cells with their pin states, the partitions' placed into the die
@@ -162,15 +185,15 @@ integrate = CHECK_BLOCK=$(strip $(1)) CHECK_CORNER=$(strip $(2)) CHECK_LEFS="$(P
 
 $(HANDOFF_PART)/integration_%.rpt: $(HANDOFF_PART)/eps_part.lef $(HANDOFF_PART)/eps_part_%.lib \
   $(HANDOFF_PART)/eps_part_%_arrival.tcl $(SRAM_VIEWS) flow/handoff/check_integration.tcl \
-  flow/handoff/eps_part_wrapper.v flow/handoff/eps_part_wrapper.sdc
+  flow/handoff/eps_part_wrapper.v $(HANDOFF_WRAPPER_SDC_eps_part)
 	$(call integrate,eps_part,$*,$(HANDOFF_PART)/eps_part.lef,$(HANDOFF_PART)/eps_part_$*.lib, \
-	  flow/handoff/eps_part_wrapper.v,flow/handoff/eps_part_wrapper.sdc,$@)
+	  flow/handoff/eps_part_wrapper.v,$(HANDOFF_WRAPPER_SDC_eps_part),$@)
 
 $(HANDOFF_TOP)/integration_%.rpt: $(HANDOFF_TOP)/riomar_eps.lef $(HANDOFF_TOP)/riomar_eps_%.lib \
   $(HANDOFF_TOP)/riomar_eps_%_arrival.tcl $(SRAM_VIEWS) flow/handoff/check_integration.tcl \
-  flow/handoff/riomar_eps_wrapper.v flow/handoff/riomar_eps_wrapper.sdc
+  flow/handoff/riomar_eps_wrapper.v $(HANDOFF_WRAPPER_SDC_riomar_eps)
 	$(call integrate,riomar_eps,$*,$(HANDOFF_TOP)/riomar_eps.lef,$(HANDOFF_TOP)/riomar_eps_$*.lib, \
-	  flow/handoff/riomar_eps_wrapper.v,flow/handoff/riomar_eps_wrapper.sdc,$@)
+	  flow/handoff/riomar_eps_wrapper.v,$(HANDOFF_WRAPPER_SDC_riomar_eps),$@)
 
 # Time the layout's own port paths with the SPEF that its timing view was
 # written with, for comparison with the integration check
@@ -178,13 +201,13 @@ $(HANDOFF_PART)/port_paths_%.rpt: $(PART_RESULTS)/6_final.odb $(wildcard constra
   flow/handoff/port_paths.tcl
 	@mkdir -p $(@D)
 	$(PART_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/port_paths.tcl RUN_LOG_NAME_STEM=handoff_port_paths_$* CORNERS=$* \
-	  PORT_SPEF=$(abspath $(PART_RESULTS)/6_final.spef) PORT_SDC=$(abspath constraints/eps_part_func.sdc) \
+	  PORT_SPEF=$(abspath $(PART_RESULTS)/6_final.spef) PORT_SDC=$(abspath $(HANDOFF_SDC_eps_part_func)) \
 	  REPORT_FILE=$(abspath $@)
 
 $(HANDOFF_TOP)/port_paths_%.rpt: $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP)/riomar_eps_%.spef \
   $(TOP_PART_VIEWS)/eps_part_%.lib $(wildcard constraints/riomar_eps_*.sdc) flow/handoff/port_paths.tcl
 	$(HANDOFF_TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/port_paths.tcl RUN_LOG_NAME_STEM=handoff_port_paths_$* CORNERS=$* \
-	  PORT_SPEF=$(abspath $(HANDOFF_TOP)/riomar_eps_$*.spef) PORT_SDC=$(abspath constraints/riomar_eps_func.sdc) \
+	  PORT_SPEF=$(abspath $(HANDOFF_TOP)/riomar_eps_$*.spef) PORT_SDC=$(abspath $(HANDOFF_SDC_riomar_eps_func)) \
 	  REPORT_FILE=$(abspath $@)
 
 # Plain constraints of each mode and corner
@@ -207,15 +230,16 @@ HANDOFF_LIBERTY_riomar_eps = $(call check_liberty,$(1)) $(TOP_PART_VIEWS)/eps_pa
 # $(call handoff_sdc,level,mode,corner)
 define handoff_sdc
 $(HANDOFF_REFERENCE)/$(1)_$(2)_$(3)_reference.tsv: $(HANDOFF_LAYOUT_$(1)) $(call check_spef,$(HANDOFF_SIGNOFF_$(1)),$(3)) \
-  $(call HANDOFF_LIBERTY_$(1),$(3)) $(HANDOFF_LEFS_$(1)) $(wildcard constraints/$(1)_*.sdc) flow/handoff/reference_arrival.tcl
+  $(call HANDOFF_LIBERTY_$(1),$(3)) $(HANDOFF_LEFS_$(1)) $(HANDOFF_SDC_$(1)_$(2)) $(wildcard constraints/$(1)_*.sdc) \
+  flow/handoff/reference_arrival.tcl
 	@mkdir -p $$(@D)
 	REFERENCE_LIBERTY="$(call HANDOFF_LIBERTY_$(1),$(3))" REFERENCE_LEFS="$(HANDOFF_LEFS_$(1))" \
 	  REFERENCE_DEF=$(HANDOFF_LAYOUT_$(1)) REFERENCE_SPEF=$(call check_spef,$(HANDOFF_SIGNOFF_$(1)),$(3)) \
-	  REFERENCE_SDC=constraints/$(1)_$(2).sdc REFERENCE_MODE=$(2) REFERENCE_CORNER=$(3) REFERENCE_FILE=$$@ \
+	  REFERENCE_SDC=$(HANDOFF_SDC_$(1)_$(2)) REFERENCE_MODE=$(2) REFERENCE_CORNER=$(3) REFERENCE_FILE=$$@ \
 	  openroad -no_splash -no_init -threads $(THREADS) -exit flow/handoff/reference_arrival.tcl 2>&1 \
 	  | tee $$(basename $$@).log | grep -E '^(reference arrival|Error|\[ERROR)'
 
-$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc $(wildcard constraints/$(1)_*.sdc) \
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_SDC_$(1)_$(2)) $(wildcard constraints/$(1)_*.sdc) \
   $(HANDOFF_REFERENCE)/$(1)_$(2)_$(3)_reference.tsv flow/handoff/plain_sdc.py
 	@mkdir -p $$(@D)
 	python3 flow/handoff/plain_sdc.py $$< $(HANDOFF_REFERENCE)/$(1)_$(2)_$(3)_reference.tsv $(3) $$@
@@ -281,14 +305,14 @@ handoff-fault-pin: $(HANDOFF_TOP)/riomar_eps.lef $(HANDOFF_TOP)/riomar_eps_slow.
 	@sed '/^  PIN tdo$$/,/^  END tdo$$/d' $< > $(HANDOFF_FAULTS)/no_tdo.lef
 	@! cmp -s $< $(HANDOFF_FAULTS)/no_tdo.lef
 	@$(call handoff_expect,$@,$(call integrate,riomar_eps,slow,$(HANDOFF_FAULTS)/no_tdo.lef, \
-	  $(HANDOFF_TOP)/riomar_eps_slow.lib,flow/handoff/riomar_eps_wrapper.v,flow/handoff/riomar_eps_wrapper.sdc, \
+	  $(HANDOFF_TOP)/riomar_eps_slow.lib,flow/handoff/riomar_eps_wrapper.v,$(HANDOFF_WRAPPER_SDC_riomar_eps), \
 	  $(HANDOFF_FAULTS)/pin.rpt),pin tdo of the timing view is not in the abstract)
 
 # Leave the TAP inputs without their input delays
 handoff-fault-port: $(HANDOFF_TOP)/riomar_eps.lef $(HANDOFF_TOP)/riomar_eps_fast.lib $(HANDOFF_TOP)/riomar_eps_fast_arrival.tcl
 	@mkdir -p $(HANDOFF_FAULTS)
-	@grep -v 'get_ports {tms tdi}' flow/handoff/riomar_eps_wrapper.sdc > $(HANDOFF_FAULTS)/no_tap_inputs.sdc
-	@! cmp -s flow/handoff/riomar_eps_wrapper.sdc $(HANDOFF_FAULTS)/no_tap_inputs.sdc
+	@grep -v 'get_ports {tms tdi}' $(HANDOFF_WRAPPER_SDC_riomar_eps) > $(HANDOFF_FAULTS)/no_tap_inputs.sdc
+	@! cmp -s $(HANDOFF_WRAPPER_SDC_riomar_eps) $(HANDOFF_FAULTS)/no_tap_inputs.sdc
 	@$(call handoff_expect,$@,$(call integrate,riomar_eps,fast,$(HANDOFF_TOP)/riomar_eps.lef, \
 	  $(HANDOFF_TOP)/riomar_eps_fast.lib,flow/handoff/riomar_eps_wrapper.v,$(HANDOFF_FAULTS)/no_tap_inputs.sdc, \
 	  $(HANDOFF_FAULTS)/port.rpt),input ports missing set_input_delay)
@@ -297,7 +321,7 @@ handoff-fault-port: $(HANDOFF_TOP)/riomar_eps.lef $(HANDOFF_TOP)/riomar_eps_fast
 handoff-fault-view: $(HANDOFF_PART)/eps_part.lef $(HANDOFF_PART)/eps_part_slow_arrival.tcl
 	@mkdir -p $(HANDOFF_FAULTS)
 	@$(call handoff_expect,$@,$(call integrate,eps_part,slow,$(HANDOFF_PART)/eps_part.lef, \
-	  $(HANDOFF_FAULTS)/eps_part_slow.lib,flow/handoff/eps_part_wrapper.v,flow/handoff/eps_part_wrapper.sdc, \
+	  $(HANDOFF_FAULTS)/eps_part_slow.lib,flow/handoff/eps_part_wrapper.v,$(HANDOFF_WRAPPER_SDC_eps_part), \
 	  $(HANDOFF_FAULTS)/view.rpt),eps_part_slow.lib is missing)
 
 # Cut the top's fast timing view short
@@ -306,7 +330,7 @@ handoff-fault-unreadable: $(HANDOFF_TOP)/riomar_eps.lef $(HANDOFF_TOP)/riomar_ep
 	@mkdir -p $(HANDOFF_FAULTS)
 	@head -n 2000 $(HANDOFF_TOP)/riomar_eps_fast.lib > $(HANDOFF_FAULTS)/riomar_eps_fast.lib
 	@$(call handoff_expect,$@,$(call integrate,riomar_eps,fast,$(HANDOFF_TOP)/riomar_eps.lef, \
-	  $(HANDOFF_FAULTS)/riomar_eps_fast.lib,flow/handoff/riomar_eps_wrapper.v,flow/handoff/riomar_eps_wrapper.sdc, \
+	  $(HANDOFF_FAULTS)/riomar_eps_fast.lib,flow/handoff/riomar_eps_wrapper.v,$(HANDOFF_WRAPPER_SDC_riomar_eps), \
 	  $(HANDOFF_FAULTS)/unreadable.rpt),cannot read $(HANDOFF_FAULTS)/riomar_eps_fast.lib)
 
 # Instantiate a cell that has no views
@@ -315,7 +339,7 @@ handoff-fault-link: $(HANDOFF_PART)/eps_part.lef $(HANDOFF_PART)/eps_part_slow.l
 	@sed 's/^  eps_part u_part (/  eps_part_core u_part (/' flow/handoff/eps_part_wrapper.v > $(HANDOFF_FAULTS)/unknown_cell.v
 	@! cmp -s flow/handoff/eps_part_wrapper.v $(HANDOFF_FAULTS)/unknown_cell.v
 	@$(call handoff_expect,$@,$(call integrate,eps_part,slow,$(HANDOFF_PART)/eps_part.lef, \
-	  $(HANDOFF_PART)/eps_part_slow.lib,$(HANDOFF_FAULTS)/unknown_cell.v,flow/handoff/eps_part_wrapper.sdc, \
+	  $(HANDOFF_PART)/eps_part_slow.lib,$(HANDOFF_FAULTS)/unknown_cell.v,$(HANDOFF_WRAPPER_SDC_eps_part), \
 	  $(HANDOFF_FAULTS)/link.rpt),the wrapper does not link)
 
 # Connect a pin that the partition does not have
@@ -325,7 +349,7 @@ handoff-fault-connection: $(HANDOFF_PART)/eps_part.lef $(HANDOFF_PART)/eps_part_
 	@sed 's/\.bist_clear(/.bist_clean(/' flow/handoff/eps_part_wrapper.v > $(HANDOFF_FAULTS)/unknown_pin.v
 	@! cmp -s flow/handoff/eps_part_wrapper.v $(HANDOFF_FAULTS)/unknown_pin.v
 	@$(call handoff_expect,$@,$(call integrate,eps_part,slow,$(HANDOFF_PART)/eps_part.lef, \
-	  $(HANDOFF_PART)/eps_part_slow.lib,$(HANDOFF_FAULTS)/unknown_pin.v,flow/handoff/eps_part_wrapper.sdc, \
+	  $(HANDOFF_PART)/eps_part_slow.lib,$(HANDOFF_FAULTS)/unknown_pin.v,$(HANDOFF_WRAPPER_SDC_eps_part), \
 	  $(HANDOFF_FAULTS)/connection.rpt),wrapper port bist_clear does not reach)
 
 # Place an east partition unmirrored in the DEF
