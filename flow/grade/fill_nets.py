@@ -116,12 +116,24 @@ def read_nets(path):
     return nets
 
 
+# Keep only the listed nets that the layout still has, since repair in a
+# new layout can remove or rename a net
+if arguments.def_file:
+    if not os.path.exists(arguments.def_file):
+        fail(f"{arguments.def_file} is missing")
+    nets = read_nets(arguments.def_file)
+    gone = kept - set(nets)
+    kept -= gone
+    say(f"{len(gone)} listed nets are not in {arguments.def_file} and leave the list")
+    unknown = found - set(nets)
+    if unknown:
+        fail(f"{len(unknown)} nets of the screens are not in {arguments.def_file}, such as {sorted(unknown)[0]}")
+
 # Add the nets that the patterns pick from the layout, and the input nets of
 # the buffers that drive the chosen output ports
 if arguments.patterns or arguments.port_inputs:
-    if not arguments.def_file or not os.path.exists(arguments.def_file):
+    if not arguments.def_file:
         fail("patterns need the final DEF")
-    nets = read_nets(arguments.def_file)
     for pattern in arguments.patterns:
         picked = {name for name in nets if re.fullmatch(pattern, name)}
         if not picked:

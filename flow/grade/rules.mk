@@ -49,7 +49,8 @@ GRADE_TOP_KEEP_OUT := flow/grade/riomar_eps_fill_keep_out.txt
 # net by its bound at once: the data nets of every path left short by less
 # than GRADE_FILL_MARGIN, and the clock nets that its two sides do not share.
 # The top adds its clock trunk, the DAC bank's clock tap and pads, and the
-# bank's outputs. The lists only grow. Give the sign-off runs to read with
+# bank's outputs. The lists only grow while the layout stays, and lose the
+# nets that a new layout no longer has. Give the sign-off runs to read with
 # CHECK_PART_SIGNOFF and CHECK_TOP_SIGNOFF, and rebuild the fill afterwards.
 GRADE_FILL_PLAN := $(GRADE)/fill-plan
 GRADE_FILL_MARGIN := 0.03
@@ -64,7 +65,7 @@ grade_fill_nets = python3 flow/grade/fill_nets.py --fill $(GRADE_FILL_PLAN)/fill
 .PHONY: grade-fill-nets
 grade-fill-nets: $(GRADE_SOURCE)/design.json
 	$(MAKE) --no-print-directory checks-2g4-fill-screens CHECKS=$(GRADE_FILL_PLAN) FILL_LIMIT=100000 FILL_COUNT=2000
-	$(call grade_fill_nets,eps_part) --list $(GRADE_PART_KEEP_OUT)
+	$(call grade_fill_nets,eps_part) --def $(GRADE_PART)/final.def --list $(GRADE_PART_KEEP_OUT)
 	$(call grade_fill_nets,riomar_eps) --def $(GRADE_TOP)/final.def --patterns $(GRADE_TOP_FILL_PATTERNS) \
 	  --port-inputs 'dac_data\[[0-9]+\]' --list $(GRADE_TOP_KEEP_OUT)
 
