@@ -978,6 +978,157 @@ The patch uses nine spare gates and one spare tie cell:
      - ``spare_0_10_2_mux_0``
      - Capture value of ``IDCODE`` bit 28
 
+2.4 GS/s grade (release 1.2)
+----------------------------
+
+The 2.4 GS/s grade runs the DAC at 2.4 GS/s, so the core clock is 150 MHz
+and ``clk`` has a period of 6.666 ns in ``func`` and ``bist`` (150 MHz
+rounded down to the picosecond, so the grade is never slower). Scan shift,
+``ring_clk`` and ``tck`` keep 40, 40 and 50 ns. The grade is release 1.1's
+function cycle for cycle, with the same start latency of 12 cycles, laid
+out afresh in the same outline and with the same top pins, so that a chip
+can take either grade's abstract in the same place. Every other target of
+the specification holds unchanged at the faster clock. Releases 1.0 and 1.1
+are built exactly as before.
+
+The grade is built in ``build/2g4`` (``flow/grade/rules.mk``). ``make
+grade-source`` copies the frozen sources, applies ``eco/bench.patch``,
+``eco/design.patch`` and the grade's own ``eco/grade_2g4.patch``, and writes
+design descriptions that run the core clock and every testbench run at
+6.666 ns. ``make grade-<target>`` runs any target of the partition or top
+flow on the grade's folders, sources and constraints
+(``constraints/*_2g4_*.sdc``), with the settings of ``flow/grade/eps_part.mk``
+and ``flow/grade/riomar_eps.mk`` on top of those of 1.0. The sign-off
+configurations are ``signoff/eps_part_2g4.toml`` and
+``signoff/riomar_eps_2g4.toml``. The top's configuration names the grade's
+partition views and the grade's partition run as its ``levels`` report, so
+that check reads the grade's own partition.
+
+Budgets at 6.666 ns
+~~~~~~~~~~~~~~~~~~~
+
+Every path loses 0.834 ns against 7.5 ns, and a register-to-register path
+has 6.666 - 0.22 = 6.446 ns. The routed layouts of release 1.1 were first
+timed with the grade's constraints (``runs/grade-baseline-01.rst``). Only
+two classes missed in sign-off: two SRAM read paths of the partition by
+27 ps and four ``dac_data`` bits by 0.322 ns. Every path must also cover its
+own metal fill bound, which takes far more (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Path
+     - Budget at 6.666 ns
+     - Plan
+   * - ``dac_data``, from the clock pin
+     - 6.666 - 2.7 - 0.22 = 3.746 ns for the DAC bank's clock, its
+       clock-to-output and the wire
+     - The layout at 6.666 ns buffers the bank's outputs, and the bank's
+       clock is padded to arrive up to 0.25 ns ahead of the partition
+       registers (below)
+   * - Partition ``rst_n`` to the registers' asynchronous resets
+     - 6.446 ns, shared between the top's route and the partition's reset
+       tree
+     - 3.6 ns on the top side and 2.846 ns inside (below)
+   * - Lane accumulator, residual sum, amplitude product
+     - 6.446 ns, each a one-cycle path between registers
+     - Closed by the layout at 6.666 ns, with no RTL change
+   * - SRAM read into its register
+     - 6.446 ns less 5.31 ns of clock-to-output at the slow corner
+     - Closed by the layout at 6.666 ns
+   * - ``start`` to E0
+     - 6.666 - 4.1 - 0.22 = 2.346 ns
+     - Unchanged structure, about +0.4 ns
+   * - ``sample_out`` of ``u_part3`` to the DAC bank
+     - 6.446 ns less any lead of the DAC bank's clock
+     - Ample, about 3 ns at placement
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port but the clock, ``rst_n`` and scan is a register with at
+most a buffer at the pin, so the top keeps 4.5 ns of each 6.446 ns and the
+partition 1.946 ns. ``rst_n`` comes from the top's core reset synchronizer
+and reaches every register's asynchronous reset through a buffer tree of
+about 2.5 ns at the slow corner, so it takes 3.6 ns on the top side and
+leaves 2.846 ns inside. Its route from the synchronizer to the four
+partitions used about 2.9 ns in release 1.1 (+2.447 ns of flat slack at
+7.5 ns). ``scan_en`` and ``test_mode`` change only between patterns and the
+modes hold them by case analysis, so the flow's constraints give them 3 ns
+and spend no repair on a core-speed path that never toggles
+(``constraints/eps_part_2g4_ports.sdc``).
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps the structure of 1.0: a trunk from the southwest pin to the
+centre branch, and the DAC bank, control logic, crossbar and spares on
+their own taps, each padded until its registers arrive with the partitions'
+registers. The DAC budget counts the bank's clock from the pin, so the
+grade pads the bank's tap to arrive ``CLOCK_DAC_BANK_EARLY`` (0.25 ns) ahead
+of the partition registers at placement (``flow/riomar_eps/clock_balance.tcl``).
+The skew target bounds how early it may be. The rule of the grade, at the
+slow and the fast corner, is that every sink, the DAC bank and the SRAMs
+included, arrives no earlier than the latest sink less 0.7 ns. The flat
+clock-tree check measures it over every register and SRAM clock pin of both
+levels.
+
+Power grid
+~~~~~~~~~~
+
+Dynamic power rises with the clock, about 12.5%. Drop is linear in current,
+so release 1.1's top ``VSS`` drop of 1.067% at 133.33 MHz becomes about
+1.20% at 150 MHz, beyond the top's share of 1.1%, while the partition's
+0.358% becomes about 0.40% of its 0.5%. Most of the top's current flows
+along the TopMetal2 straps over the partitions, where TopMetal2 is the top's
+only layer. The grade widens those straps about the same centrelines
+(``TOP_STRAP_WIDTH`` in ``flow/grade/riomar_eps.mk``). The grid also draws a
+``VDD`` strap in the channel between the partition rows, at y = 1186 um,
+half as wide as the others where it fits and a quarter as wide where it
+does not: 7 um in 1.1, 7.5 um with 15 um straps and 4 um with 16 um
+straps. 15 um is therefore the widest strap with which every 1.1 supply pin
+shape lies inside a grade pin shape of the same net. It cuts the straps'
+resistance by 6.7%, which brings the estimate to about 1.12% if all of the
+drop lay in them. The ten taps stay where they are, since they are where
+the chip's grid lands. TopVia2 cuts follow the wider overlap with the
+partitions' TopMetal1 pins. The partitions keep their TopMetal2 fill 4 um
+clear of the wider straps, which leaves their TopMetal2 density at 27.6%,
+above the floor of 25%.
+
+Metal fill
+~~~~~~~~~~
+
+The project's fill bound counts every fill shape beside, over and under a
+wire as grounded metal at its drawn distance, and every path must keep
+non-negative slack with it. In release 1.1 the bound of a long partition
+path was 0.8 to 1.0 ns, which a path keeps at 7.5 ns and cannot keep at
+6.666 ns. The grade's fill therefore keeps 2 um away from the nets of every
+path whose slack does not cover its bound. The nets are chosen by
+``flow/grade/fill_nets.py`` from the grade's own fill-bound screen, which
+raises every net by its bound at once and times every endpoint: each
+endpoint left short gives the data nets of its path and the clock nets that
+launch and capture do not share. The top's list also holds the clock trunk,
+the DAC bank's clock tap and the bank's output nets. The lists only grow,
+and each is written into ``flow/grade/`` with the run it came from, so the
+fill is rebuilt from committed files. Densities must stay within the
+kit's rules, which the sign-off DRC with density checks.
+
+RTL
+~~~
+
+No path demands an RTL change: the accumulator, the residual sum and the
+SRAM read close in the layout at 6.666 ns. The grade's patch
+(``eco/grade_2g4.patch``) changes only the kernel SRAM wrapper's assertions
+of the ``A_BIST_EN`` rule, which wait for the wrapper's first reset. Under a
+random start the reset input can be low from time 0 with no falling edge,
+so the reset acts at the first clock edge, and the assertions judged the
+power-up values of the select and the enables there. The fix adds a flag
+that synthesis removes. ``make equiv-grade`` proves the grade's partition,
+as synthesized, equal to the partition RTL of release 1.1, and the
+synthesized netlist is byte for byte that of the grade's sources without
+the patch. Releases 1.0 and 1.1 keep the old assertion.
+
 Estimates and measurements
 --------------------------
 

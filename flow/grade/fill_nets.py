@@ -54,8 +54,9 @@ for run in arguments.runs:
             if float(fields[4]) < arguments.margin:
                 short.add(fields[0])
 
-    # Collect the data nets of their paths and the clock nets that the two
-    # sides do not share
+    # Collect every net of their paths, clock nets included: the bound
+    # raises the launch clock late and the capture clock early, so even the
+    # clock nets that both sides share count against the path
     chosen = set()
     written = set()
     nets = set()
@@ -67,7 +68,7 @@ for run in arguments.runs:
                 if fields[6] in short:
                     chosen.add(fields[1])
             elif fields[0] == "stage":
-                if fields[1] in chosen and (fields[2] == "data" or fields[6] == "0"):
+                if fields[1] in chosen:
                     nets.add(fields[5])
             else:
                 fail(f"{paths} has an unknown row {fields[0]}")

@@ -46,8 +46,8 @@ GRADE_PART_KEEP_OUT := flow/grade/eps_part_fill_keep_out.txt
 GRADE_TOP_KEEP_OUT := flow/grade/riomar_eps_fill_keep_out.txt
 
 # Choose the nets from the grade's own fill-bound screens, which raise every
-# net by its bound at once: the data nets of every path left short by less
-# than GRADE_FILL_MARGIN, and the clock nets that its two sides do not share.
+# net by its bound at once: every net of every path left short by less than
+# GRADE_FILL_MARGIN, its clock nets included.
 # The top adds its clock trunk, the DAC bank's clock tap and pads, and the
 # bank's outputs. The lists only grow while the layout stays, and lose the
 # nets that a new layout no longer has. Give the sign-off runs to read with
