@@ -44,8 +44,9 @@ ECO_TOP := $(ECO)/riomar_eps
 ECO_TOP_RESULTS := $(ECO_TOP)/results/ihp-sg13g2/riomar_eps/base
 
 # Sign-off of every level from the RTL, the partition first because the top
-# reads its views and its verdict, then the project's own checks, and then
-# release 1.1, the top of 1.0 changed in metal, with its own checks
+# reads its views and its verdict, then the project's own checks, then
+# release 1.1, the top of 1.0 changed in metal, with its own checks, and then
+# the 2.4 GS/s grade with its own checks
 .PHONY: signoff
 signoff:
 	status=0; \
@@ -54,6 +55,8 @@ signoff:
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-2g4 || status=1; \
+	$(MAKE) --no-print-directory checks-2g4 || status=1; \
 	exit $$status
 
 # Continuous integration

@@ -1090,8 +1090,12 @@ does not: 7 um in 1.1, 7.5 um with 15 um straps and 4 um with 16 um
 straps. 15 um is therefore the widest strap with which every 1.1 supply pin
 shape lies inside a grade pin shape of the same net. It cuts the straps'
 resistance by 6.7%, which brings the estimate to about 1.12% if all of the
-drop lay in them. The ten taps stay where they are, since they are where
-the chip's grid lands. TopVia2 cuts follow the wider overlap with the
+drop lay in them, and sign-off measured 1.155%. The south half of the die
+reaches the north taps up the centre column's TopMetal1 straps, which are
+no pins, so the grade widens those straps from 12 to 16 um at the same
+pitch and centrelines (``TOP_TM1_WIDTH``), which gave 0.989% on ``VSS`` and
+0.850% on ``VDD`` at 185.3 mW (``runs/grade-ir-01.rst``). The ten taps
+stay where they are, since they are where the chip's grid lands. TopVia2 cuts follow the wider overlap with the
 partitions' TopMetal1 pins. The partitions keep their TopMetal2 fill 4 um
 clear of the wider straps, which leaves their TopMetal2 density at 27.6%,
 above the floor of 25%.

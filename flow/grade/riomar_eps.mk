@@ -18,6 +18,12 @@ export CLOCK_DAC_BANK_EARLY = 0.25
 # where it fits, and a quarter where it does not, so 15 um is the widest
 # strap whose channel strap (7.5 um) still covers release 1.1's (7 um).
 export TOP_STRAP_WIDTH = 15.0
+#
+# With those straps the VSS drop was 1.155% of the top's 1.1% share. The
+# south half of the die reaches the north taps up the centre column's
+# TopMetal1 straps, which are no pins, so they are 16 um wide, not 12 um,
+# at the same pitch and centrelines (0.989%, runs/grade-ir-01.rst).
+export TOP_TM1_WIDTH = 16.0
 
 # Final GDS: the grade's own partition shapes and the SRAM from the kit
 export ADDITIONAL_GDS = $(TOP_OWN_GDS) $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds

@@ -84,6 +84,18 @@ grade-source: $(GRADE_SOURCE)/design.json
 $(addprefix grade-,$(GRADE_TARGETS)): grade-%: $(GRADE_SOURCE)/design.json
 	$(GRADE_MAKE) $*
 
+# Sign off both levels of the grade, in full or with a few check groups
+# (SIGNOFF_ONLY), the partition first because the top reads its views and
+# its run
+.PHONY: signoff-2g4
+signoff-2g4: grade-views-eps_part grade-final-riomar_eps
+	status=0; \
+	signoff run signoff/eps_part_2g4.toml $(SIGNOFF_FLAGS) \
+	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY) --out build/signoff/eps_part_2g4-only) -j $(THREADS) || status=1; \
+	signoff run signoff/riomar_eps_2g4.toml $(SIGNOFF_FLAGS) \
+	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY) --out build/signoff/riomar_eps_2g4-only) -j $(THREADS) || status=1; \
+	exit $$status
+
 # Continuous integration
 #
 # The early sign-off of both levels of the grade: the partition on its placed

@@ -23,14 +23,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #
 # A layout may widen the TopMetal2 straps about the same centrelines
 # (TOP_STRAP_WIDTH), which keeps every pin shape of the 14 um straps inside
-# the wider one.
+# the wider one, and the TopMetal1 straps (TOP_TM1_WIDTH), which are no pins.
 set strap_width 14.0
 if {[info exists ::env(TOP_STRAP_WIDTH)]} {
   set strap_width $::env(TOP_STRAP_WIDTH)
 }
+set topmetal1_width 12.0
+if {[info exists ::env(TOP_TM1_WIDTH)]} {
+  set topmetal1_width $::env(TOP_TM1_WIDTH)
+}
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 12.0 -pitch 50.4 -offset 12.6
+add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch 50.4 -offset 12.6
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch 83.16 -offset 18.9 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
