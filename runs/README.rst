@@ -331,6 +331,44 @@ area, and the die area where a run reached GDS.
      - not routed
      - not run
      - sources only
+   * - ``grade-ir-01``
+     - top
+     - sign-off IR of the grade with 15 um TopMetal2 straps, FAIL on
+       ``VSS`` (1.155%), then with 16 um TopMetal1 straps, PASS
+     - 
+     - 
+     - 
+     - routed
+     - 
+     - 0.989% ``VSS``, 0.850% ``VDD`` at 185.3 mW
+   * - ``grade-signoff-01``
+     - both
+     - whole sign-off of the grade, OPEN on the testbench rows
+     - +0.654 partition, +0.634 top
+     - 0
+     - +0.101 partition, +0.073 top
+     - routed
+     - 0
+     - 876,573 and 6,342,497 die
+   * - ``grade-checks-01``
+     - both
+     - own checks of the grade, 11 of 11, and its hand-off, 76 files
+     - +0.634 flat
+     - 0
+     - +0.073 flat
+     - routed
+     - 0
+     - fill bound +14.2 ps left
+   * - ``grade-rebuild-01``
+     - both
+     - fresh clone of ``18bc5cc``: 1.0 and 1.1 PASS, byte-identical to
+       release 1.1
+     - +0.801 partition, +0.512 top
+     - 0
+     - +0.061 partition, +0.067 top
+     - routed
+     - 0
+     - unchanged
 
 ``signoff.csv`` holds the figures of each level's last whole sign-off run
 with ``--record``.
