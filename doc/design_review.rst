@@ -350,3 +350,99 @@ named are those of ``runs/eco-signoff-01.rst`` and ``runs/eco-bench-01.rst``.
      - The ECO configuration was run with ``--record`` and its rows are
        committed.
      - ``runs/signoff.csv``, rows ``riomar_eps_eco``.
+
+2.4 GS/s grade (release 1.2)
+----------------------------
+
+The plan of the 2.4 GS/s grade (``doc/plan.rst``) was read against the
+released design before work began, with cases worked by hand. Each finding
+below was checked against the released records, and the plan was fixed
+before the work started. The IDs of this table are those of the grade's
+review and are separate from the rows S1 to S11 above. The runs named are
+``runs/grade-baseline-01.rst``, ``runs/grade-signoff-01.rst`` and
+``runs/grade-checks-01.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - The top's TopMetal2 straps are its supply pins, drawn to the die
+       edges, so a stronger grid changes those pins and breaks "the same
+       pins as 1.1". Kept as drawn, the top's ``VSS`` drop at 150 MHz is
+       about 1.067% x 1.125 = 1.20%, over the top's share of 1.1%.
+     - serious
+     - The abstract rule is stated: the outline and every signal pin as in
+       1.1, every 1.1 supply pin shape inside a supply pin shape of the
+       same net and layer, the ten taps unchanged. The TopMetal2 straps
+       widen from 14 to 15 um about their centrelines, the widest whose
+       channel strap still covers 1.1's, and the top's TopMetal1 straps,
+       which are no pins, from 12 to 16 um.
+     - ``make abstract-check``: 270 of 270 signal pins identical, 137 of
+       137 supply shapes covered, 10 of 10 taps; both planted faults
+       caught. Top IR 0.850% / 0.989%, after the wider TopMetal2 straps
+       alone gave 1.155% (``runs/grade-ir-01.rst``).
+   * - S2
+     - The fill bound leaves +22.5 ps (partition accumulator), +30.9 ps
+       (top ``cfg_data``) and +47.9 ps (DAC bus) at 7.5 ns, and each path
+       loses 0.834 ns at 6.666 ns, about -0.8 ns.
+     - serious
+     - The grade's fill keeps 2 um away from the nets of every path whose
+       slack does not cover its bound, chosen by ``flow/grade/fill_nets.py``
+       from the grade's own fill-bound screens, and from the clock trunk,
+       the DAC bank's clock tap and the bank's outputs. Densities stay
+       within the kit's rules.
+     - The fill bound on the grade at every level and flat: PASS, least
+       +14.2 ps with 530 partition and 590 top nets kept clear. DRC with
+       density clean in both sign-off runs.
+   * - S3
+     - The partition's worst path at 7.5 ns is ``rst_n`` to the lane clock
+       gates with 4.5 ns on the top side, -0.033 ns at 6.666 ns. The lane
+       accumulator goes from +0.833 to -0.001 ns and the residual sum from
+       +0.845 to +0.011 ns.
+     - serious
+     - ``rst_n`` takes 3.6 ns on the top side. The layout at 6.666 ns closes
+       the accumulator and the residual sum with no RTL change, so the only
+       RTL change of the grade is an assertion, and equivalence proves its
+       logic equal to 1.1's.
+     - Partition sign-off: setup +0.654 ns, ``rst_n`` recovery
+       +0.763 ns; flat setup +0.634 ns; ``make equiv-grade``
+       EQUIVALENT.
+   * - S4
+     - The DAC bank is already the earliest sink (2.807 ns flat at slow). It
+       must arrive by 3.746 - 1.266 = 2.48 ns, and the skew target needs it
+       at or after 3.161 - 0.7 = 2.461 ns, a window of 19 ps.
+     - moderate
+     - The window is a stated rule at slow and fast: every sink arrives no
+       earlier than the latest less 0.7 ns. The layout at 6.666 ns buffers
+       the bank's outputs, which shortens the launch to about 0.78 ns, and
+       the bank's tap is padded to arrive up to 0.25 ns ahead of the
+       partition registers.
+     - Flat clock tree: skew 0.347 ns slow, 0.282 ns typical, 0.224 ns
+       fast. ``dac_data`` setup +0.634 ns; the clocks check holds the DAC
+       bank 0.108 ns from the mean of the port registers.
+   * - S5
+     - The SRAM's clock-to-output is 5.29 to 5.31 ns at the built load, its
+       input hold up to 1.38 ns at extreme clock slew, and the enables need
+       up to 0.97 ns of setup at slow, which an early SRAM clock spends.
+     - minor
+     - Figures corrected in the plan. The read path is no gap.
+     - Partition sign-off: hold +0.101 ns at fast, +0.324 ns at slow at
+       the SRAM's ``A_DIN``; setup +0.654 ns.
+   * - S6
+     - The top settings shared by 1.0 and 1.1 declare the partition macro
+       without a report, and included files cannot override each other, so
+       a grade configuration that includes them cannot point its levels
+       check at the grade's partition run.
+     - minor
+     - Each top configuration declares its own partition macro, and the
+       grade's names the grade's partition views and its run as the
+       ``report``.
+     - The grade's top sign-off, ``levels``, which reads
+       ``build/signoff/eps_part_2g4/report.json`` (open while the
+       partition's testbench rows are).

@@ -1012,7 +1012,8 @@ has 6.666 - 0.22 = 6.446 ns. The routed layouts of release 1.1 were first
 timed with the grade's constraints (``runs/grade-baseline-01.rst``). Only
 two classes missed in sign-off: two SRAM read paths of the partition by
 27 ps and four ``dac_data`` bits by 0.322 ns. Every path must also cover its
-own metal fill bound, which takes far more (below).
+own metal fill bound, which takes far more (below). The grade's own layouts
+meet every budget (``runs/grade-signoff-01.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1026,23 +1027,24 @@ own metal fill bound, which takes far more (below).
        clock-to-output and the wire
      - The layout at 6.666 ns buffers the bank's outputs, and the bank's
        clock is padded to arrive up to 0.25 ns ahead of the partition
-       registers (below)
+       registers (below): +0.634 ns in sign-off
    * - Partition ``rst_n`` to the registers' asynchronous resets
      - 6.446 ns, shared between the top's route and the partition's reset
        tree
      - 3.6 ns on the top side and 2.846 ns inside (below)
    * - Lane accumulator, residual sum, amplitude product
      - 6.446 ns, each a one-cycle path between registers
-     - Closed by the layout at 6.666 ns, with no RTL change
+     - Closed by the layout at 6.666 ns, with no RTL change: the
+       partition's worst setup is +0.654 ns
    * - SRAM read into its register
      - 6.446 ns less 5.31 ns of clock-to-output at the slow corner
      - Closed by the layout at 6.666 ns
    * - ``start`` to E0
      - 6.666 - 4.1 - 0.22 = 2.346 ns
-     - Unchanged structure, about +0.4 ns
+     - Unchanged structure, +1.155 ns in sign-off
    * - ``sample_out`` of ``u_part3`` to the DAC bank
      - 6.446 ns less any lead of the DAC bank's clock
-     - Ample, about 3 ns at placement
+     - Ample, and it absorbs an early DAC bank clock
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
