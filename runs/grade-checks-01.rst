@@ -93,6 +93,8 @@ All 18 plain SDC checks of the grade passed against its own sign-off
 tables, the largest difference 0.004 ps. The wrappers timed from the views
 alone gave the top +0.557 ns setup and +0.401 ns hold at slow, +1.866 and
 +0.122 ns at fast, and the partition +0.696 and +0.348 ns at slow. The
+``make handoff-faults-2g4`` planted the hand-off's ten faults in the
+grade's views (``handoff: all 10 planted faults caught``). The
 grade's abstract fits the place of 1.1's: the outline and all 270 signal
 pin shapes are the same, every one of 1.1's 137 supply pin shapes lies in
 one of the grade's of the same net and layer, and the ten taps lie on their
