@@ -369,6 +369,16 @@ area, and the die area where a run reached GDS.
      - routed
      - 0
      - unchanged
+   * - ``release-06``
+     - both, all releases
+     - release 1.2 from a fresh clone of ``9310c91``: 1.0 and 1.1 PASS
+       with the lock compared, the grade FAIL on the testbench rows only
+     - +0.654 partition, +0.634 top (grade)
+     - 0
+     - +0.101 partition, +0.073 top (grade)
+     - routed
+     - 0
+     - 876,573 and 6,342,497 die
 
 ``signoff.csv`` holds the figures of each level's last whole sign-off run
 with ``--record``.
