@@ -12,9 +12,9 @@
    },
 --- a/tb/eps_tb_pkg.sv
 +++ b/tb/eps_tb_pkg.sv
-@@ -27,6 +27,10 @@
- 
-   localparam longint Q = 64'd1 << FRACTION_BITS;
+@@ -44,6 +44,10 @@
+     return period;
+   endfunction
  
 +  // Identity of release 1.1, written out so that a wrong package is caught
 +  localparam logic [31:0] EXPECTED_RING_ID = 32'h4550_5302;
@@ -23,7 +23,7 @@
    typedef logic [BUS_BITS-1:0] bus_t;
  
    // segment kinds
-@@ -39,6 +43,7 @@
+@@ -56,6 +60,7 @@
    localparam int REFUSED = 1;
    localparam int PASSED = 2;
    localparam int DROPPED = 3;
@@ -31,7 +31,7 @@
  
    // STATUS bits
    localparam int BUSY = 0;
-@@ -109,6 +114,10 @@
+@@ -126,6 +131,10 @@
      logic [31:0] data;
      bit done;
      longint sent;
@@ -42,7 +42,7 @@
      string label;
  
      function new(logic [7:0] header, logic [7:0] address, logic [31:0] value, int outcome, string label);
-@@ -121,6 +130,10 @@
+@@ -138,6 +147,10 @@
        data = '0;
        done = 1'b0;
        sent = 0;
@@ -53,23 +53,7 @@
        this.label = label;
      endfunction
    endclass
-@@ -133,6 +146,7 @@
-     longint watchdog_ns;
- 
-     longint cycle = -1;
-+    realtime cycle_start = 0.0;
-     longint ring_cycle = -1;
- 
-     // checked stream
-@@ -192,6 +206,7 @@
-       forever begin
-         @(posedge vif.clk);
-         cycle++;
-+        cycle_start = $realtime;
-       end
-     endtask
- 
-@@ -372,6 +387,10 @@
+@@ -430,6 +443,10 @@
        header = frame.bytes[0];
        if (frame.outcome == SERVED) header = header | 8'h04;
        if (frame.outcome == REFUSED) header = header | 8'h06;
@@ -80,25 +64,34 @@
        if (ring_bytes[0] !== header)
          fail($sformatf("%s: returned header %02h, expected %02h", frame.label, ring_bytes[0], header));
        for (int index = 1; index < frame.length; index++) begin
-@@ -423,6 +442,17 @@
+@@ -473,6 +490,7 @@
+     endtask
+ 
+     task ring_send(ring_frame frame);
++      longint out_of_core;  // core cycles that see the frame's last byte, counted against ring_clk edges
+       @(negedge vif.ring_clk);
+       frame.sent = ring_cycle + 1;
+       ring_queue.push_back(frame);
+@@ -481,6 +499,18 @@
          vif.ring_in_valid = 1'b1;
          vif.ring_in_data = frame.bytes[index];
        end
 +
 +      // note the core cycles at the last byte and at the next ring edge
 +      @(posedge vif.ring_clk);
-+      frame.last_byte_cycle = cycle;
++      edges_now(frame.last_byte_cycle, out_of_core);
 +      frame.last_byte_phase = $realtime - cycle_start;
 +      fork
 +        begin
++          longint out_of_core;
 +          @(posedge vif.ring_clk);
-+          frame.next_edge_cycle = cycle;
++          edges_now(frame.next_edge_cycle, out_of_core);
 +        end
 +      join_none
        @(negedge vif.ring_clk);
        vif.ring_in_valid = 1'b0;
        vif.ring_in_data = 8'h00;
-@@ -903,7 +933,7 @@
+@@ -983,7 +1013,7 @@
        tap_idle(1);
        wait_status((32'h1 << READY) | (32'h1 << CORE_RESET) | (32'h1 << KERNEL_VALID) | (32'h1 << RUNNING), 32'h1 << READY,
                    40, "ready after reset");
@@ -107,7 +100,7 @@
      endtask
  
      // core reset alone, with a start on the first two edges after release
-@@ -1445,7 +1475,7 @@
+@@ -1530,7 +1560,7 @@
        // TAP identification and bypass
        tap_reset_state();
        tap_dr(32, 64'h0, out);
@@ -116,7 +109,7 @@
        tap_instruction(IR_BYPASS);
        tap_dr(9, 64'h0b3, out);
        if (out[8:0] !== 9'h166) fail($sformatf("BYPASS returned %03h for 0b3", out[8:0]));
-@@ -1454,17 +1484,17 @@
+@@ -1539,17 +1569,17 @@
        if (out[8:0] !== 9'h166) fail($sformatf("unused code 0110 returned %03h, expected bypass", out[8:0]));
        tap_instruction(IR_IDCODE);
        tap_dr(32, 64'h0, out);
@@ -137,7 +130,7 @@
  
        // BYPASS loaded in two halves with a pause between them
        tap_walk("11000100100110", 64'h0c30, out);
-@@ -1926,7 +1956,7 @@
+@@ -2030,7 +2060,7 @@
        end
        tap_cycle(1'b1, 1'b0, bit_out);
        tap_cycle(1'b0, 1'b0, bit_out);
@@ -146,7 +139,7 @@
        note("TMS on the first two edges after the TAP reset was ignored");
  
        // no second BIST run, kernel kept
-@@ -1955,6 +1985,488 @@
+@@ -2059,6 +2089,492 @@
        expect_error(32'h0, "no error");
      endtask
  
@@ -413,6 +406,9 @@
 +      bit performed;
 +      first_setting = make_setting(q(10.5), 0, q(4.0), 3000, 7000, 1, 2);
 +      long_pulse = make_setting(q(15200.5), q(3.25), q(15000.75), 700, 9500, 3, 1);
++      // Two frames and their STATUS reads end well inside the long pulse's flush.
++      if (ring_cycles(8.0 * RING_READ_PERIODS) >= flush_cycles(long_pulse))
++        fail("bench error: the long pulse stops faster than the ring can show it");
 +      second_setting = make_setting(q(7.25), q(1.5), q(3.0), 5000, -6000, 2, 0);
 +
 +      // identity of release 1.1
@@ -445,7 +441,8 @@
 +
 +      // stop and start in one write: a start only
 +      software_start(32'h5, "CONTROL 5 while stopped", phase);
-+      run_for(20);
++      // RUNNING reaches the node within the status crossing
++      run_for(ring_cycles(RING_STATUS_PERIODS));
 +      wait_status((32'h1 << RUNNING) | (32'h1 << STOPPING), 32'h1 << RUNNING, 1, "running after CONTROL 5");
 +      software_start_ignored(32'h5, "running");
 +      run_for(100);
@@ -635,7 +632,7 @@
      task watchdog();
        #(watchdog_ns * 1.0);
        fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
-@@ -2002,6 +2514,7 @@
+@@ -2106,6 +2622,7 @@
          "arming": test_arming();
          "reload": test_reload();
          "reset_start": test_reset_start();

@@ -62,10 +62,12 @@ module eps_tb;
   );
 
   // clocks with unrelated phases
-  real period_ns = 7.5;
+  // The core period comes from +period_ns, and ring_clk and tck keep the
+  // periods that the bench counts its bounds against.
+  real period_ns;
 
   initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ns = core_period_ns();
     #0.37;
     forever begin
       bus.clk = 1'b1;
@@ -76,23 +78,25 @@ module eps_tb;
     end
   end
 
+  // ring clock at the period of the bench's ring bounds
   initial begin
     #1.93;
     forever begin
       bus.ring_clk = 1'b1;
-      #20.0;
+      #(RING_PERIOD_NS / 2.0);
       bus.ring_clk = 1'b0;
-      #20.0;
+      #(RING_PERIOD_NS / 2.0);
     end
   end
 
+  // TAP clock at the period of the bench's TAP bounds
   initial begin
     #3.11;
     forever begin
       bus.tck = 1'b1;
-      #25.0;
+      #(TCK_PERIOD_NS / 2.0);
       bus.tck = 1'b0;
-      #25.0;
+      #(TCK_PERIOD_NS / 2.0);
     end
   end
 

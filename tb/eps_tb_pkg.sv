@@ -18,14 +18,31 @@ package eps_tb_pkg;
   localparam int MARCH_CYCLES = 4 * 256 * 10;
   localparam int BIST_SETUP_CYCLES = 64;
 
+  // Ring and TAP clocks, as eps_tb drives them at every core period
+  localparam real RING_PERIOD_NS = 40.0;
+  localparam real TCK_PERIOD_NS = 50.0;
+
   // BIST done passes two tck flops and the result copy before a Capture-DR
-  // can read it, which takes up to five tck periods of 50 ns.
-  localparam int TAP_CROSSING_CYCLES = 34;
+  // can read it, which takes up to five tck periods.
+  localparam real TAP_CROSSING_TCK = 5.0;
 
   // A data scan begun at a rising edge of tck captures three tck periods later
-  localparam int TAP_CAPTURE_CYCLES = 20;
+  localparam real TAP_CAPTURE_TCK = 3.0;
+
+  // A STATUS read returns within 14 ring_clk periods of its call, and a core
+  // status bit reaches the node within 3.
+  localparam real RING_READ_PERIODS = 14.0;
+  localparam real RING_STATUS_PERIODS = 3.0;
 
   localparam longint Q = 64'd1 << FRACTION_BITS;
+
+  // Core clock period of the run, 7.5 ns unless +period_ns gives another
+  function automatic real core_period_ns();
+    real period;
+    period = 7.5;
+    void'($value$plusargs("period_ns=%f", period));
+    return period;
+  endfunction
 
   typedef logic [BUS_BITS-1:0] bus_t;
 
@@ -132,7 +149,10 @@ package eps_tb_pkg;
     int unsigned seed;
     longint watchdog_ns;
 
+    // core period, and the clk edges so far with the instant of the last
+    real period_ns;
     longint cycle = -1;
+    realtime cycle_start = 0.0;
     longint ring_cycle = -1;
 
     // checked stream
@@ -175,6 +195,8 @@ package eps_tb_pkg;
 
     function new(virtual eps_tb_if vif);
       this.vif = vif;
+      // times on ring_clk and tck are counted against this period
+      period_ns = core_period_ns();
       shadow = RESET_SETTING;
       pending = RESET_SETTING;
     endfunction
@@ -188,10 +210,46 @@ package eps_tb_pkg;
       $display("[%0d ns, cycle %0d] %s", $time, cycle, text);
     endfunction
 
+    // Bound a time on another clock in core cycles
+    // A stretch of ns holds at least floor(ns / period) and at most
+    // ceil(ns / period) rising edges of clk, wherever it begins.
+    function longint edges_at_least(real ns);
+      return longint'($floor(ns / period_ns));
+    endfunction
+
+    function longint edges_at_most(real ns);
+      return longint'($ceil(ns / period_ns));
+    endfunction
+
+    function longint ring_cycles(real periods);
+      return edges_at_most(periods * RING_PERIOD_NS);
+    endfunction
+
+    function longint tck_cycles(real periods);
+      return edges_at_most(periods * TCK_PERIOD_NS);
+    endfunction
+
+    // clk edges up to this instant, once every edge of the instant is counted
+    // A clk edge at the same instant as an edge of ring_clk or tck still takes
+    // the other domain's old values, so it counts as before that edge for a
+    // request into the core, and as after it for what the core sends out.
+    task edges_now(output longint into_core, output longint out_of_core);
+      #0;
+      into_core = cycle;
+      out_of_core = cycle_start == $realtime ? cycle - 1 : cycle;
+    endtask
+
+    task tck_edge(output longint out_of_core);
+      longint into_core;
+      @(posedge vif.tck);
+      edges_now(into_core, out_of_core);
+    endtask
+
     task count_cycles();
       forever begin
         @(posedge vif.clk);
         cycle++;
+        cycle_start = $realtime;
       end
     endtask
 
@@ -535,18 +593,22 @@ package eps_tb_pkg;
 
     task tap_dr(int bits, logic [63:0] data_in, output logic [63:0] data_out);
       bit out;
+      longint into_core;
+      longint out_of_core;
       data_out = '0;
       tap_cycle(1'b1, 1'b0, out);
       tap_cycle(1'b0, 1'b0, out);
       tap_cycle(1'b0, 1'b0, out);
-      dr_capture_cycle = cycle;
+
+      // Capture-DR reads done from the core, and Update-DR flips a request into it
+      edges_now(into_core, dr_capture_cycle);
       for (int index = 0; index < bits; index++) begin
         tap_cycle(index == bits - 1, data_in[index], out);
         data_out[index] = out;
       end
       tap_cycle(1'b1, 1'b0, out);
       tap_cycle(1'b0, 1'b0, out);
-      dr_update_cycle = cycle;
+      edges_now(dr_update_cycle, out_of_core);
     endtask
 
     task tap_instruction(logic [IR_BITS-1:0] code);
@@ -585,36 +647,49 @@ package eps_tb_pkg;
       logic [17:0] expected;
       longint early_limit;
       longint late_limit;
+      longint edge_wait;
+      longint capture_least;
+      longint capture_most;
+      longint edges;
       expected = {fail_lanes, fail_lanes == '0, 1'b1};
       early_limit = earliest_start + MARCH_CYCLES;
-      late_limit = latest_start + MARCH_CYCLES + BIST_SETUP_CYCLES + TAP_CROSSING_CYCLES;
+      late_limit = latest_start + MARCH_CYCLES + BIST_SETUP_CYCLES + tck_cycles(TAP_CROSSING_TCK);
       tap_instruction(IR_MBIST_STATUS);
 
+      // core edges to the next tck rising edge, and from it to the capture
+      edge_wait = edges_at_most(TCK_PERIOD_NS);
+      capture_least = edges_at_least(TAP_CAPTURE_TCK * TCK_PERIOD_NS);
+      capture_most = edges_at_most(TAP_CAPTURE_TCK * TCK_PERIOD_NS);
+
       // not done before a whole March
-      if (cycle + TAP_CAPTURE_CYCLES + 10 > early_limit)
+      // The scan begins at the last tck edge whose capture cannot pass the
+      // limit, so it captures within one tck period before it.
+      if (cycle + edge_wait + capture_most > early_limit)
         fail($sformatf("bench error: %s: cycle %0d is too late to look before cycle %0d", what, cycle, early_limit));
-      @(posedge vif.tck);
-      while (cycle + TAP_CAPTURE_CYCLES + 7 < early_limit) @(posedge vif.tck);
+      tck_edge(edges);
+      while (edges + edge_wait + capture_most - 1 < early_limit) tck_edge(edges);
       tap_dr(1, 64'h0, out);
       if (dr_capture_cycle > early_limit)
         fail($sformatf("bench error: %s: early capture at cycle %0d, after cycle %0d", what, dr_capture_cycle, early_limit));
       if (out[0] !== 1'b0)
         fail($sformatf("%s: done at cycle %0d, %0d cycles after the March could begin, which is less than a March of %0d",
                        what, dr_capture_cycle, dr_capture_cycle - earliest_start, MARCH_CYCLES));
-      note($sformatf("%s: not done at cycle %0d, %0d cycles after the March could begin", what, dr_capture_cycle,
-                     dr_capture_cycle - earliest_start));
+      note($sformatf("%s: not done at cycle %0d, %0d cycles after the March could begin, %0d before the limit", what,
+                     dr_capture_cycle, dr_capture_cycle - earliest_start, early_limit - dr_capture_cycle));
 
       // done within the run length
-      @(posedge vif.tck);
-      while (cycle + TAP_CAPTURE_CYCLES < late_limit) @(posedge vif.tck);
+      // The scan begins at the first tck edge whose capture cannot come before the limit.
+      tck_edge(edges);
+      while (edges + capture_least < late_limit) tck_edge(edges);
       tap_dr(18, 64'h0, out);
       if (dr_capture_cycle < late_limit)
         fail($sformatf("bench error: %s: late capture at cycle %0d, before cycle %0d", what, dr_capture_cycle, late_limit));
       if (out[17:0] !== expected)
         fail($sformatf("%s: MBIST_STATUS %05h at cycle %0d, %0d cycles after the March had to begin, expected %05h", what,
                        out[17:0], dr_capture_cycle, dr_capture_cycle - latest_start, expected));
-      note($sformatf("%s: done by cycle %0d, %0d cycles after the March had to begin, pass %0d, fail %04h", what,
-                     dr_capture_cycle, dr_capture_cycle - latest_start, out[1], out[17:2]));
+      note($sformatf("%s: done by cycle %0d, %0d cycles after the March had to begin, %0d after the limit, pass %0d, fail %04h",
+                     what, dr_capture_cycle, dr_capture_cycle - latest_start, dr_capture_cycle - late_limit, out[1],
+                     out[17:2]));
     endtask
 
     // BIST run on SRAMs with one stuck cell each, started while the engine is stopped
@@ -820,6 +895,11 @@ package eps_tb_pkg;
       for (int lane = 0; lane < LANES; lane++)
         if (sample_state(setting, run_cycle * LANES + lane, -1).rising) return 1'b1;
       return 1'b0;
+    endfunction
+
+    // cycles from a stop to the idle cycle, ceil(W / 16)
+    function longint flush_cycles(setting_t setting);
+      return (longint'(setting.width) + 16 * Q - 1) / (16 * Q);
     endfunction
 
     // first core cycle in which a start would be taken after a stop at run cycle stop_cycle
@@ -1139,6 +1219,8 @@ package eps_tb_pkg;
       ignored_starts += start_hold_count - 1;
 
       // candidates for the stop cycle and the restart
+      // Every stop cycle of the window is listed with its own restart, since
+      // stops that give the same samples still restart in different cycles.
       model = segment.choices[0];
       segment.choices.delete();
       flush = (longint'(model.setting.width) + 16 * Q - 1) / (16 * Q);
@@ -1146,7 +1228,6 @@ package eps_tb_pkg;
       highest = cycle - model.origin;
       for (int offset = 0; offset <= 4; offset++) begin
         for (longint candidate = lowest; candidate <= highest; candidate++) begin
-          if (candidate != lowest && !cycle_rises(model.setting, candidate - 1)) continue;
           planned = model.origin + candidate + flush + 1 + (offset + 1) / 2 * (offset % 2 == 0 ? 1 : -1);
           if (planned <= segment.first || planned > cycle) continue;
           choice = model.copy(segment.first);
@@ -1231,7 +1312,10 @@ package eps_tb_pkg;
       expect_ignored_count("start while running");
 
       // stop inside a long pulse, and a start while stopping
+      // The stop's frame and two STATUS reads end well inside its flush.
       long_pulse = make_setting(q(15200.5), q(300.25), q(15000.75), 700, 9500, 3, 1);
+      if (ring_cycles(3.0 * RING_READ_PERIODS) >= flush_cycles(long_pulse))
+        fail("bench error: the long pulse stops faster than the ring can show it");
       configure(long_pulse);
       start_run("long pulse");
       run_for(40);
@@ -1437,6 +1521,7 @@ package eps_tb_pkg;
       longint march_start;
       longint latest_start;
       longint fall_cycle;
+      longint stop_seen;  // core cycles that the ring and the TAP take to show a BIST stop
       stream_segment segment;
       ring_frame frame;
       setting_t illegal[4];
@@ -1551,9 +1636,12 @@ package eps_tb_pkg;
       wait_bist_done(200);
 
       // one operation per cycle, ten per word, over four backgrounds
-      if (cycle - active_cycle < MARCH_CYCLES - 200)
+      // The read that showed BIST active may have ended two reads and the
+      // status crossing after BIST began.
+      if (cycle - active_cycle < MARCH_CYCLES - ring_cycles(2.0 * RING_READ_PERIODS + RING_STATUS_PERIODS))
         fail($sformatf("BIST done %0d cycles after it was seen active, a March takes %0d", cycle - active_cycle,
                        MARCH_CYCLES));
+      note($sformatf("BIST done seen %0d cycles after it was seen active", cycle - active_cycle));
       wait_status((32'h1 << BIST_ACTIVE) | (32'h1 << KERNEL_VALID) | (32'h1 << RUNNING), 32'h0, 10, "after BIST");
       start_ignored("the kernel is invalid after BIST");
       run_for(40);
@@ -1594,7 +1682,13 @@ package eps_tb_pkg;
       expect_error(32'h0, "no error");
 
       // MBIST_RUN in a long pulse, whose falling edge reads the kernel while the engine stops
-      long_pulse = make_setting(q(4000.0), q(8.0), q(3800.0), 3000, 9000, 0, 0);
+      // The pulse falls after twice the time that the MBIST_RUN scan, the
+      // stop's crossing to the node and two STATUS reads can take, so the
+      // stop is seen before the fall at any core period.
+      stop_seen = tck_cycles(7.0) + ring_cycles(2.0 * RING_READ_PERIODS + RING_STATUS_PERIODS);
+      fall_cycle = 40 + 2 * stop_seen + 16;
+      long_pulse = make_setting(fall_cycle * LANES * Q + 200 * Q, q(8.0), fall_cycle * LANES * Q - q(8.0), 3000, 9000, 0,
+                                0);
       fall_cycle = (longint'(long_pulse.delay) + longint'(long_pulse.width)) / (LANES * Q);
       tap_instruction(IR_MBIST_RUN);
       load_kernel(0, 64);
@@ -1610,6 +1704,9 @@ package eps_tb_pkg;
       if (cycle - segment.origin + START_LATENCY + 16 > fall_cycle)
         fail($sformatf("bench error: the engine was seen stopping at run cycle %0d, too close to the fall at run cycle %0d",
                        cycle - segment.origin + START_LATENCY, fall_cycle));
+      // report how far ahead of the fall the stop was seen
+      note($sformatf("engine seen stopping at run cycle %0d, the pulse falls at run cycle %0d",
+                     cycle - segment.origin + START_LATENCY, fall_cycle));
       start_ignored("the engine stops for BIST");
       wait_stopped();
       latest_start = cycle;
@@ -1644,6 +1741,7 @@ package eps_tb_pkg;
       stream_segment segment;
       stream_segment choice;
       string outcomes;
+      longint write_wins;  // core cycles after which the ring's kernel write beats a start
       logic [63:0] words [256];
       setting = make_setting(q(5.375), q(1.1875), q(2.5), 5000, 7500, 0, 3);
       load_kernel(0, 256);
@@ -1682,8 +1780,11 @@ package eps_tb_pkg;
       expect_error(32'h0, "no error");
 
       // start near the first kernel write of a reload, at every offset
+      // The write crosses on the next ring_clk edge and four clk edges, so from
+      // write_wins cycles on it is taken ahead of the start.
+      write_wins = ring_cycles(0.5) + 6;
       outcomes = "";
-      for (int offset = 2; offset < 14; offset++) begin
+      for (int offset = 2; offset <= write_wins + 4; offset++) begin
         ring_write(REG_KERNEL_ADDR, 32'd0);
         ring_write(REG_KERNEL_LOW, eps_model::kernel[0][31:0]);
         wait_request_done();
@@ -1722,8 +1823,11 @@ package eps_tb_pkg;
         expect_ignored_count($sformatf("start %0d cycles after a kernel write", offset));
       end
       note($sformatf("outcomes by offset (s start won, w write won): %s", outcomes));
-      if (outcomes.substr(0, 0) != "s" || outcomes.substr(11, 11) != "w")
-        fail("the offsets did not reach from a start that won to a write that won");
+      // a start from write_wins cycles on always loses
+      if (outcomes.substr(0, 0) != "s")
+        fail("the offsets did not begin with a start that won");
+      for (int index = write_wins - 2; index < outcomes.len(); index++)
+        if (outcomes[index] != "w") fail($sformatf("a start %0d cycles after a kernel write won over it", index + 2));
     endtask
 
     task test_reset_start();
