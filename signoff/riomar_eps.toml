@@ -52,6 +52,26 @@ fails = "bench"
 patch = "tests/cases/faults/tap_reset_request.patch"
 fails = "bench"
 
+# A start held over a stop is taken in the first stopped cycle, neither one
+# cycle later nor one earlier
+[[fault]]
+patch = "tests/cases/faults/restart_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/restart_early.patch"
+fails = "bench"
+
+# A BIST run stops a running engine at once, so the long pulse falls while it stops
+[[fault]]
+patch = "tests/cases/faults/bist_stop_late.patch"
+fails = "bench"
+
+# BIST done comes only after a whole March
+[[fault]]
+patch = "tests/cases/faults/bist_done_early.patch"
+fails = "bench"
+
 # The run toggle must pass a two-flop synchronizer before the core uses it.
 # Crossings are judged on the netlist, so the build resynthesizes the patched
 # RTL and puts its netlist in place of the final DEF, with no layout.

@@ -65,3 +65,23 @@ workload = "test=workload"
 [[fault]]
 patch = "tests/cases/faults/eco_start_stops.patch"
 fails = "bench"
+
+# A start held over a stop is taken in the first stopped cycle, neither one
+# cycle later nor one earlier
+[[fault]]
+patch = "tests/cases/faults/eco_restart_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_restart_early.patch"
+fails = "bench"
+
+# A BIST run stops a running engine at once, so the long pulse falls while it stops
+[[fault]]
+patch = "tests/cases/faults/bist_stop_late.patch"
+fails = "bench"
+
+# BIST done comes only after a whole March
+[[fault]]
+patch = "tests/cases/faults/bist_done_early.patch"
+fails = "bench"
