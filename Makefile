@@ -43,21 +43,59 @@ ECO := build/eco
 ECO_TOP := $(ECO)/riomar_eps
 ECO_TOP_RESULTS := $(ECO_TOP)/results/ihp-sg13g2/riomar_eps/base
 
-# Sign-off of every level from the RTL, the partition first because the top
-# reads its views and its verdict, then the project's own checks, then
-# release 1.1, the top of 1.0 changed in metal, with its own checks, and then
-# the 2.4 GS/s grade with its own checks
-.PHONY: signoff
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-eps_part || status=1; \
-	$(MAKE) --no-print-directory signoff-riomar_eps || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory checks-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-2g4 || status=1; \
-	$(MAKE) --no-print-directory checks-2g4 || status=1; \
-	exit $$status
+# Sign-off of every level from the RTL
+#
+# The layouts come first, those of release 1.0 and its metal change for
+# release 1.1 beside those of the 2.4 GS/s grade. Three chains of sign-off
+# runs and own checks then run side by side: release 1.0 (the partition, the
+# top, its checks), release 1.1 (its top and its checks) and the grade (its
+# partition, its top, its checks). The tops of 1.0 and 1.1 wait for the 1.0
+# partition's run, which their levels checks read. Each sign-off run and each
+# chain's checks take SIGNOFF_JOBS threads, so that three of them fill the
+# machine without crowding it, while the layouts keep THREADS, on which their
+# byte-for-byte rebuild rests. A failed step is noted and the chains go on,
+# so that one run reports every miss.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_CHAIN_JOBS ?= 5
+SIGNOFF_LOGS := build/signoff-logs
+SIGNOFF_STEP = $(MAKE) --no-print-directory -j1 SIGNOFF_JOBS=$(SIGNOFF_CHAIN_JOBS)
+signoff_step = echo "signoff: $(2) started $$(date -u +%H:%M:%S)"; \
+  $(SIGNOFF_STEP) $(3) >> $(SIGNOFF_LOGS)/$(1).log 2>&1 || { touch $(SIGNOFF_LOGS)/$(2).failed; echo "signoff: $(2) failed"; }; \
+  echo "signoff: $(2) ended $$(date -u +%H:%M:%S)"
+
+.PHONY: signoff signoff-layouts-1.0 signoff-layouts-2g4 signoff-run-eps_part signoff-chain-1.0 signoff-chain-1.1 \
+  signoff-chain-2g4
+signoff: | build/.made
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 3 signoff-chain-1.0 signoff-chain-1.1 signoff-chain-2g4; \
+	minutes=$$(( ($$(date +%s) - start) / 60 )); \
+	grep -h '^SIGNOFF \|^checks: \|^eco [a-z]*: ' $(SIGNOFF_LOGS)/*.log; \
+	echo "signoff: every level and check in $$minutes min, logs in $(SIGNOFF_LOGS)"; \
+	if ls $(SIGNOFF_LOGS)/*.failed > /dev/null 2>&1; then \
+	  echo "signoff: FAIL in $$(cd $(SIGNOFF_LOGS) && ls *.failed | sed 's/.failed$$//' | tr '\n' ' ')"; exit 1; fi
+
+signoff-layouts-1.0: $(SRAM_VIEWS)
+	@$(call signoff_step,layouts-1.0,layouts-1.0,THREADS=$(THREADS) final-eps_part views-eps_part final-riomar_eps final-eco)
+
+signoff-layouts-2g4: $(SRAM_VIEWS)
+	@$(call signoff_step,layouts-2g4,layouts-2g4,THREADS=$(THREADS) grade-views-eps_part grade-final-riomar_eps)
+
+signoff-run-eps_part: signoff-layouts-1.0
+	@$(call signoff_step,release-1.0,eps_part,signoff-eps_part)
+
+signoff-chain-1.0: signoff-run-eps_part
+	@$(call signoff_step,release-1.0,riomar_eps,signoff-riomar_eps)
+	@$(call signoff_step,release-1.0,checks,checks THREADS=$(SIGNOFF_CHAIN_JOBS))
+
+signoff-chain-1.1: signoff-run-eps_part
+	@$(call signoff_step,release-1.1,riomar_eps_eco,signoff-eco)
+	@$(call signoff_step,release-1.1,checks-eco,checks-eco THREADS=$(SIGNOFF_CHAIN_JOBS))
+
+signoff-chain-2g4: signoff-layouts-2g4
+	@$(call signoff_step,grade,eps_part_2g4 and riomar_eps_2g4,signoff-2g4)
+	@$(call signoff_step,grade,checks-2g4,checks-2g4 THREADS=$(SIGNOFF_CHAIN_JOBS))
 
 # Continuous integration
 #

@@ -161,7 +161,7 @@ final-eco: $(ECO_TOP)/synth.v $(ECO_TOP)/final.def $(ECO_TOP)/final.gds $(ECO_TO
 # Sign off release 1.1, in full or with a few check groups (SIGNOFF_ONLY)
 signoff-eco: final-eco
 	signoff run signoff/riomar_eps_eco.toml $(SIGNOFF_FLAGS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY) --out build/signoff/riomar_eps_eco-only) \
-	  -j $(THREADS)
+	  -j $(SIGNOFF_JOBS)
 
 # Run the own checks on release 1.1: those of 1.0 on its netlist and
 # sign-off run, and the spare and track checks of the change

@@ -171,7 +171,7 @@ $(PART)/views_check.rpt: $(PART_VIEWS)/eps_part.lef $(PART_VIEW_LIBS) flow/commo
 # with options such as --release or --record (SIGNOFF_FLAGS)
 signoff-eps_part: final-eps_part views-eps_part
 	signoff run signoff/eps_part.toml $(SIGNOFF_FLAGS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY) --out build/signoff/eps_part-only) \
-	  -j $(THREADS)
+	  -j $(SIGNOFF_JOBS)
 
 # Pictures
 part_picture = LEFS="$(PART_LEFS)" DEF=$(1) IMAGE=$(2) QT_QPA_PLATFORM=offscreen \

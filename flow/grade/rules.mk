@@ -91,9 +91,9 @@ $(addprefix grade-,$(GRADE_TARGETS)): grade-%: $(GRADE_SOURCE)/design.json
 signoff-2g4: grade-views-eps_part grade-final-riomar_eps
 	status=0; \
 	signoff run signoff/eps_part_2g4.toml $(SIGNOFF_FLAGS) \
-	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY) --out build/signoff/eps_part_2g4-only) -j $(THREADS) || status=1; \
+	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY) --out build/signoff/eps_part_2g4-only) -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/riomar_eps_2g4.toml $(SIGNOFF_FLAGS) \
-	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY) --out build/signoff/riomar_eps_2g4-only) -j $(THREADS) || status=1; \
+	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY) --out build/signoff/riomar_eps_2g4-only) -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status
 
 # Continuous integration

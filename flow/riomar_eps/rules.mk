@@ -224,7 +224,7 @@ antennas-riomar_eps: $(TOP)/antenna_strict.lyrdb
 # with options such as --release or --record (SIGNOFF_FLAGS)
 signoff-riomar_eps: final-riomar_eps
 	signoff run signoff/riomar_eps.toml $(SIGNOFF_FLAGS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY) --out build/signoff/riomar_eps-only) \
-	  -j $(THREADS)
+	  -j $(SIGNOFF_JOBS)
 
 # Draw each stage from its DEF
 $(TOP)/%.png: $(TOP)/%.def flow/common/save_image.tcl
