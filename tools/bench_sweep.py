@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import csv
 import json
 import os
 import subprocess
@@ -78,11 +79,11 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
 # Table of verdicts, one row per release and run
 columns = [(period, "x") for period in arguments.periods]
 columns += [(period, start) for period in arguments.start_periods for start in arguments.starts]
-with open(os.path.join(arguments.out, "table.csv"), "w") as handle:
-    handle.write("release,run," + ",".join(f"{period} {start}" for period, start in columns) + "\n")
+with open(os.path.join(arguments.out, "table.csv"), "w", newline="") as handle:
+    table = csv.writer(handle)
+    table.writerow(["release", "run"] + [f"{period} {start}" for period, start in columns])
     for key in dict.fromkeys((run[0], run[1]) for run in runs):
-        row = [results[(key[0], key[1], period, start)][0] for period, start in columns]
-        handle.write(f"{key[0]},{key[1]}," + ",".join(row) + "\n")
+        table.writerow([key[0], key[1]] + [results[(key[0], key[1], period, start)][0] for period, start in columns])
 
 failed = [key for key, value in results.items() if value[0] != "PASS"]
 for key in failed:
