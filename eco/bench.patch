@@ -77,7 +77,7 @@
          vif.ring_in_data = frame.bytes[index];
        end
 +
-+      // note the core cycles at the last byte and at the next ring edge
++      // note the core cycles at the last byte and at the next ring edge, as the core's crossing counts them
 +      @(posedge vif.ring_clk);
 +      edges_now(frame.last_byte_cycle, out_of_core);
 +      frame.last_byte_phase = $realtime - cycle_start;
@@ -100,7 +100,7 @@
      endtask
  
      // core reset alone, with a start on the first two edges after release
-@@ -1530,7 +1560,7 @@
+@@ -1531,7 +1561,7 @@
        // TAP identification and bypass
        tap_reset_state();
        tap_dr(32, 64'h0, out);
@@ -109,7 +109,7 @@
        tap_instruction(IR_BYPASS);
        tap_dr(9, 64'h0b3, out);
        if (out[8:0] !== 9'h166) fail($sformatf("BYPASS returned %03h for 0b3", out[8:0]));
-@@ -1539,17 +1569,17 @@
+@@ -1540,17 +1570,17 @@
        if (out[8:0] !== 9'h166) fail($sformatf("unused code 0110 returned %03h, expected bypass", out[8:0]));
        tap_instruction(IR_IDCODE);
        tap_dr(32, 64'h0, out);
@@ -130,7 +130,7 @@
  
        // BYPASS loaded in two halves with a pause between them
        tap_walk("11000100100110", 64'h0c30, out);
-@@ -2030,7 +2060,7 @@
+@@ -2031,7 +2061,7 @@
        end
        tap_cycle(1'b1, 1'b0, bit_out);
        tap_cycle(1'b0, 1'b0, bit_out);
@@ -139,7 +139,7 @@
        note("TMS on the first two edges after the TAP reset was ignored");
  
        // no second BIST run, kernel kept
-@@ -2059,6 +2089,492 @@
+@@ -2060,6 +2090,492 @@
        expect_error(32'h0, "no error");
      endtask
  
@@ -632,7 +632,7 @@
      task watchdog();
        #(watchdog_ns * 1.0);
        fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
-@@ -2106,6 +2622,7 @@
+@@ -2107,6 +2623,7 @@
          "arming": test_arming();
          "reload": test_reload();
          "reset_start": test_reset_start();

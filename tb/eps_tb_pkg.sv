@@ -1219,13 +1219,14 @@ package eps_tb_pkg;
       ignored_starts += start_hold_count - 1;
 
       // candidates for the stop cycle and the restart
-      // Every stop cycle of the window is listed with its own restart, since
-      // stops that give the same samples still restart in different cycles.
       model = segment.choices[0];
       segment.choices.delete();
       flush = (longint'(model.setting.width) + 16 * Q - 1) / (16 * Q);
       lowest = segment.first - model.origin;
       highest = cycle - model.origin;
+
+      // Every stop cycle of the window is listed with its own restart, since
+      // stops that give the same samples still restart in different cycles.
       for (int offset = 0; offset <= 4; offset++) begin
         for (longint candidate = lowest; candidate <= highest; candidate++) begin
           planned = model.origin + candidate + flush + 1 + (offset + 1) / 2 * (offset % 2 == 0 ? 1 : -1);
