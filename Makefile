@@ -60,7 +60,7 @@ SIGNOFF_CHAIN_JOBS ?= 5
 SIGNOFF_LOGS := build/signoff-logs
 SIGNOFF_STEP = $(MAKE) --no-print-directory -j1 SIGNOFF_JOBS=$(SIGNOFF_CHAIN_JOBS)
 signoff_step = echo "signoff: $(2) started $$(date -u +%H:%M:%S)"; \
-  $(SIGNOFF_STEP) $(3) >> $(SIGNOFF_LOGS)/$(1).log 2>&1 || { touch $(SIGNOFF_LOGS)/$(2).failed; echo "signoff: $(2) failed"; }; \
+  $(SIGNOFF_STEP) $(3) >> $(SIGNOFF_LOGS)/$(1).log 2>&1 || { touch "$(SIGNOFF_LOGS)/$(2).failed"; echo "signoff: $(2) failed"; }; \
   echo "signoff: $(2) ended $$(date -u +%H:%M:%S)"
 
 .PHONY: signoff signoff-layouts-1.0 signoff-layouts-2g4 signoff-run-eps_part signoff-chain-1.0 signoff-chain-1.1 \
@@ -94,7 +94,7 @@ signoff-chain-1.1: signoff-run-eps_part
 	@$(call signoff_step,release-1.1,checks-eco,checks-eco THREADS=$(SIGNOFF_CHAIN_JOBS))
 
 signoff-chain-2g4: signoff-layouts-2g4
-	@$(call signoff_step,grade,eps_part_2g4 and riomar_eps_2g4,signoff-2g4)
+	@$(call signoff_step,grade,eps_part_2g4+riomar_eps_2g4,signoff-2g4)
 	@$(call signoff_step,grade,checks-2g4,checks-2g4 THREADS=$(SIGNOFF_CHAIN_JOBS))
 
 # Continuous integration
