@@ -71,7 +71,8 @@ signoff: | build/.made
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j 3 signoff-chain-1.0 signoff-chain-1.1 signoff-chain-2g4; \
 	minutes=$$(( ($$(date +%s) - start) / 60 )); \
-	grep -h '^SIGNOFF \|^checks: \|^eco [a-z]*: ' $(SIGNOFF_LOGS)/*.log; \
+	grep '^SIGNOFF \|^checks: \|^eco \(spares\|tracks\): \(PASS\|FAIL\)' $(SIGNOFF_LOGS)/*.log \
+	  | sed 's|^$(SIGNOFF_LOGS)/||; s|\.log:|: |' | awk '!seen[$$0]++'; \
 	echo "signoff: every level and check in $$minutes min, logs in $(SIGNOFF_LOGS)"; \
 	if ls $(SIGNOFF_LOGS)/*.failed > /dev/null 2>&1; then \
 	  echo "signoff: FAIL in $$(cd $(SIGNOFF_LOGS) && ls *.failed | sed 's/.failed$$//' | tr '\n' ' ')"; exit 1; fi
