@@ -444,5 +444,43 @@ review and are separate from the rows S1 to S11 above. The runs named are
        grade's names the grade's partition views and its run as the
        ``report``.
      - The grade's top sign-off, ``levels``, which reads
-       ``build/signoff/eps_part_2g4/report.json`` (open while the
-       partition's testbench rows are).
+       ``build/signoff/eps_part_2g4/report.json`` (passed in
+       ``runs/signoff-chains-01.rst``).
+
+Testbench at other core periods
+-------------------------------
+
+This fault was found when the testbench of release 1.1 ran at the grade's
+period, after that release, and the correction was read against the
+interface in the same way before the bench was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B1
+     - The bench's timing assumptions held at 7.5 ns only. At 6.666 ns a
+       restart after a stop at run cycle 144 (W 18) had no candidate,
+       since the list left out every stop cycle after a cycle with no
+       rising edge. The ``STATUS`` read that shows a BIST stop takes about
+       1.6 us at any period against a guard of 222 core cycles. The TAP
+       capture allowances were core-cycle counts that stand for ``tck``
+       periods, and the early capture passed its limit at 6.65 ns. A
+       ``clk`` edge in the same instant as a ring edge was counted by
+       simulator order, which failed ``test=software_start`` at 6.89 ns.
+     - serious
+     - The bench reads the run's core period and counts every time on
+       ``ring_clk`` or ``tck`` from those clocks' periods. The restart
+       lists every stop cycle, the BIST stop uses a pulse derived from the
+       ring and TAP times, and edges of the same instant are counted on
+       the side the logic sees them. Four planted faults fail the
+       corrected checks at 6.666 and 7.5 ns.
+     - ``runs/grade-bench-02.rst`` (sweep of every run at ten periods
+       from 6.60 to 7.6 ns and from random starts, planted faults);
+       ``runs/signoff-chains-01.rst`` (both grade levels with the release
+       bars).

@@ -1004,6 +1004,14 @@ configurations are ``signoff/eps_part_2g4.toml`` and
 partition views and the grade's partition run as its ``levels`` report, so
 that check reads the grade's own partition.
 
+The testbench reads the core period of each run from ``+period_ns`` and
+counts every time on ``ring_clk`` or ``tck`` from those clocks' own periods,
+so its checks hold at any core period. The bench of release 1.1 had been
+tuned at 7.5 ns and failed two runs at 6.666 ns on its own checks. The
+corrected bench keeps every check, and ``make bench-sweep`` runs it on the
+RTL of each release at ten core periods from 6.60 to 7.6 ns
+(``runs/grade-bench-02.rst``).
+
 Budgets at 6.666 ns
 ~~~~~~~~~~~~~~~~~~~
 

@@ -379,6 +379,26 @@ area, and the die area where a run reached GDS.
      - routed
      - 0
      - 876,573 and 6,342,497 die
+   * - ``grade-bench-02``
+     - both, all releases
+     - corrected testbench: 630 RTL runs pass at ten periods and from
+       random starts; four planted faults caught
+     - 
+     - 
+     - 
+     - 
+     - 
+     - layouts unchanged
+   * - ``signoff-chains-01``
+     - both, all releases
+     - ``make signoff --release`` as one command in 158 min: every level
+       PASS with the lock compared, own checks passed
+     - +0.654 partition, +0.634 top (grade)
+     - 0
+     - +0.101 partition, +0.073 top (grade)
+     - routed
+     - 0
+     - byte-identical to ``release-06``
 
 ``signoff.csv`` holds the figures of each level's last whole sign-off run
 with ``--record``.
