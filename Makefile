@@ -146,6 +146,7 @@ ci-early-riomar_eps: | build/.made
 	  --out $(CI)/early-riomar_eps
 
 include checks/checks.mk
+include checks/power_breakdown.mk
 include flow/handoff/rules.mk
 include checks/abstract.mk
 include flow/eco/rules.mk
