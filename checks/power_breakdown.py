@@ -463,15 +463,19 @@ def endpoint_kind(row):
     return "other"
 
 
-def summary(args):
-    out = Path(args.out)
+def read_results(paths):
     results = []
-    for path in args.levels:
-        path = Path(path)
+    for path in map(Path, paths):
         if not path.is_file():
             fail(f"{path} is missing")
             continue
         results.append(json.loads(path.read_text()))
+    return results
+
+
+def summary(args):
+    out = Path(args.out)
+    results = read_results(args.levels)
     if failures:
         return
     labels = [label for _, label in SLACK_BINS]
@@ -676,13 +680,7 @@ def drift_report(args):
 
 def drift_summary(args):
     out = Path(args.out)
-    results = []
-    for path in args.levels:
-        path = Path(path)
-        if not path.is_file():
-            fail(f"{path} is missing")
-            continue
-        results.append(json.loads(path.read_text()))
+    results = read_results(args.levels)
     if failures:
         return
     header = ["level", "workload_mw", "drift_mw", "change_mw", "ratio"] + \
