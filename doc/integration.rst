@@ -421,8 +421,10 @@ Level           Mode     Sign-off port paths compared   Largest difference (ps)
 Release 1.2 is the 2.4 GS/s grade of the block. It has the function of
 release 1.1, and both levels are laid out afresh with the core clock at
 6.666 ns (150 MHz) instead of 7.5 ns, so the 16 samples of each cycle
-reach the DAC at 2.4 GS/s. This section gives what differs from 1.1 for
-the chip. The figures in the other sections are those of 1.1.
+reach the DAC at 2.4 GS/s. It is signed off at commit ``1781073``, whose
+fresh clone gave SIGNOFF PASS at both levels of the grade and built its
+views (``runs/release-07.rst``). This section gives what differs from 1.1
+for the chip. The figures in the other sections are those of 1.1.
 
 The grade fits the place of 1.1 in the chip. The outline (3561.6 x
 1780.8 um), the 270 signal pins with their shapes and layers, the north
@@ -489,9 +491,9 @@ the top's register share. Its ``scan_en`` and ``test_mode`` have 3 ns.
 Views of the grade
 ~~~~~~~~~~~~~~~~~~
 
-``make handoff`` writes the views of the grade into
-``build/2g4/handoff/<level>/`` beside those of 1.1, and ``make handoff-2g4``
-writes them alone. The files have the same names and kinds of content as
+The grade's views are those of release 1.2. ``make handoff`` writes them
+into ``build/2g4/handoff/<level>/`` beside those of 1.1, and ``make
+handoff-2g4`` writes them alone. The files have the same names and kinds of content as
 those of 1.1 (see Hand-off views), and ``build/2g4/handoff/contents.txt``
 lists them with their sizes and checksums. The SPEF files come from the
 grade's own sign-off runs, and each plain SDC file is checked against the
@@ -528,6 +530,14 @@ What was not checked
 * Power at any corner but typical, glitch power (the activity comes from a
   run without cell delays), current density, and the drop at 1.25 times the
   power, which the limit allows for by scaling.
+* Data activity at full rate. The full-rate workload repeats its 16
+  samples in every cycle, so its window toggles no data net, and the power
+  and drop figures above hold the clock, the registers' clock pins, the
+  SRAM reads and leakage only. A full-rate pulse whose phase moves from
+  cycle to cycle draws 1.13 times as much at both tops
+  (``runs/power-breakdown-01.rst``), which lies within the 1.25 times that
+  the drop check applies. If your use keeps the DAC at full rate with a
+  moving phase, budget the block's supply current from that figure.
 * Capture and pattern coverage of the chains. Only the flush was run.
 * Free tracks over the spare groups of the partition. ``make eco-tracks``
   counts them over the top's used groups and the ten top groups that

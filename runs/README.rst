@@ -399,6 +399,28 @@ area, and the die area where a run reached GDS.
      - routed
      - 0
      - byte-identical to ``release-06``
+   * - ``release-07``
+     - both, all releases
+     - release 1.2 signed off from a fresh clone of ``1781073`` with the
+       corrected testbench locked: every level PASS, own checks and
+       hand-off passed
+     - +0.654 partition, +0.634 top (grade)
+     - 0
+     - +0.101 partition, +0.073 top (grade)
+     - routed
+     - 0
+     - byte-identical to ``release-06`` and to a rebuild of ``56c8fe6``
+   * - ``power-breakdown-01``
+     - both, 1.1 and the grade
+     - power of sign-off's workload by group and unit, clock gating, SRAM
+       reads, slack by endpoint group; drifting full rate 1.12 to 1.13
+       times
+     - 
+     - 
+     - 
+     - 
+     - 
+     - layouts unchanged
 
 ``signoff.csv`` holds the figures of each level's last whole sign-off run
 with ``--record``.
