@@ -71,7 +71,7 @@ signoff: | build/.made
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j 3 signoff-chain-1.0 signoff-chain-1.1 signoff-chain-2g4; \
 	minutes=$$(( ($$(date +%s) - start) / 60 )); \
-	grep '^SIGNOFF \|^checks: \|^eco \(spares\|tracks\): \(PASS\|FAIL\)' $(SIGNOFF_LOGS)/*.log \
+	grep '^SIGNOFF \|^checks: \|^eco \(spares\|tracks\): \(PASS\|FAIL\)\|^status skew: \(PASS\|FAIL\)\|^status-skew-faults: \(PASS\|FAIL\)' $(SIGNOFF_LOGS)/*.log \
 	  | sed 's|^$(SIGNOFF_LOGS)/||; s|\.log:|: |' | awk '!seen[$$0]++'; \
 	echo "signoff: every level and check in $$minutes min, logs in $(SIGNOFF_LOGS)"; \
 	if ls $(SIGNOFF_LOGS)/*.failed > /dev/null 2>&1; then \
@@ -122,9 +122,12 @@ ci-function: | build/.made
 	@mkdir -p $(CI)
 	signoff run signoff/riomar_eps.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI)/function
 
-# Run the bench of release 1.1 on its patched copy of the sources
+# Run the bench of release 1.1 on its patched copy of the sources, and the
+# engine status crossing under skew on that copy and on one without the repair
 ci-eco-function: eco-source
 	signoff run signoff/riomar_eps_eco.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI)/eco-function
+	$(MAKE) --no-print-directory status-skew status-skew-faults STATUS_SKEW=$(CI)/status_skew \
+	  STATUS_SKEW_FAULTS=$(CI)/faults/status-skew
 
 ci-floorplan: place-eps_part
 	CHECK_LEVEL=eps_part CHECK_LEFS="$(PART_LEFS)" CHECK_CONFIG=flow/eps_part/config.mk \
@@ -146,6 +149,7 @@ ci-early-riomar_eps: | build/.made
 	  --out $(CI)/early-riomar_eps
 
 include checks/checks.mk
+include checks/status_skew.mk
 include checks/power_breakdown.mk
 include flow/handoff/rules.mk
 include checks/abstract.mk

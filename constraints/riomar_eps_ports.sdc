@@ -58,9 +58,10 @@ set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Bound core to ring crossings to one core period
-# Status bits are quasi-static and pass per-bit synchronizers, and events
-# pass a toggle handshake, so the bound only keeps each bit's skew under a
-# ring cycle.
+# Status levels pass per-bit synchronizers and events a toggle handshake. The
+# engine state crosses in a code that changes one bit a core cycle, so this
+# bound also keeps its bits in order (release 1.0 changes both at the end of
+# a stop).
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $core_period
 
 # Drop hold from core to ring, whose receivers are synchronizers

@@ -12,7 +12,19 @@
    },
 --- a/tb/eps_tb_pkg.sv
 +++ b/tb/eps_tb_pkg.sv
-@@ -44,6 +44,10 @@
+@@ -34,6 +34,11 @@
+   localparam real RING_READ_PERIODS = 14.0;
+   localparam real RING_STATUS_PERIODS = 3.0;
+ 
++  // START_IGNORED can lag a start by about 1 us, and by more right after a
++  // core reset, so the count of a start on the first edges after one is read
++  // 2.6 us later.
++  localparam real RESET_COUNT_NS = 2600.0;
++
+   localparam longint Q = 64'd1 << FRACTION_BITS;
+ 
+   // Core clock period of the run, 7.5 ns unless +period_ns gives another
+@@ -44,6 +49,10 @@
      return period;
    endfunction
  
@@ -23,7 +35,7 @@
    typedef logic [BUS_BITS-1:0] bus_t;
  
    // segment kinds
-@@ -56,6 +60,7 @@
+@@ -56,6 +65,7 @@
    localparam int REFUSED = 1;
    localparam int PASSED = 2;
    localparam int DROPPED = 3;
@@ -31,7 +43,7 @@
  
    // STATUS bits
    localparam int BUSY = 0;
-@@ -126,6 +131,10 @@
+@@ -126,6 +136,10 @@
      logic [31:0] data;
      bit done;
      longint sent;
@@ -42,7 +54,7 @@
      string label;
  
      function new(logic [7:0] header, logic [7:0] address, logic [31:0] value, int outcome, string label);
-@@ -138,6 +147,10 @@
+@@ -138,6 +152,10 @@
        data = '0;
        done = 1'b0;
        sent = 0;
@@ -53,7 +65,7 @@
        this.label = label;
      endfunction
    endclass
-@@ -430,6 +443,10 @@
+@@ -430,6 +448,10 @@
        header = frame.bytes[0];
        if (frame.outcome == SERVED) header = header | 8'h04;
        if (frame.outcome == REFUSED) header = header | 8'h06;
@@ -64,7 +76,20 @@
        if (ring_bytes[0] !== header)
          fail($sformatf("%s: returned header %02h, expected %02h", frame.label, ring_bytes[0], header));
        for (int index = 1; index < frame.length; index++) begin
-@@ -473,6 +490,7 @@
+@@ -449,6 +471,12 @@
+           ring_bytes.delete();
+         end else if (ring_watch) begin
+           if (vif.ring_out_valid === 1'b1) begin
++            // a frame sent right behind another returns right behind it
++            if (ring_queue.size() > 1 && ring_bytes.size() == ring_queue[0].length &&
++                ring_queue[1].sent == ring_queue[0].sent + ring_queue[0].length) begin
++              ring_received();
++              ring_bytes.delete();
++            end
+             if (ring_bytes.size() == 0) ring_first_out = ring_cycle;
+             ring_bytes.push_back(vif.ring_out_data);
+           end else begin
+@@ -473,6 +501,7 @@
      endtask
  
      task ring_send(ring_frame frame);
@@ -72,7 +97,7 @@
        @(negedge vif.ring_clk);
        frame.sent = ring_cycle + 1;
        ring_queue.push_back(frame);
-@@ -481,6 +499,18 @@
+@@ -481,6 +510,18 @@
          vif.ring_in_valid = 1'b1;
          vif.ring_in_data = frame.bytes[index];
        end
@@ -91,7 +116,32 @@
        @(negedge vif.ring_clk);
        vif.ring_in_valid = 1'b0;
        vif.ring_in_data = 8'h00;
-@@ -983,7 +1013,7 @@
+@@ -492,6 +533,24 @@
+       ring_send(frame);
+     endtask
+ 
++    // frames on consecutive ring_clk cycles, with no idle byte between them
++    task ring_send_chain(ring_frame frames[$]);
++      foreach (frames[index]) begin
++        for (int position = 0; position < frames[index].length; position++) begin
++          @(negedge vif.ring_clk);
++          if (position == 0) begin
++            frames[index].sent = ring_cycle + 1;
++            ring_queue.push_back(frames[index]);
++          end
++          vif.ring_in_valid = 1'b1;
++          vif.ring_in_data = frames[index].bytes[position];
++        end
++      end
++      @(negedge vif.ring_clk);
++      vif.ring_in_valid = 1'b0;
++      vif.ring_in_data = 8'h00;
++    endtask
++
+     task ring_read(logic [7:0] address, output logic [31:0] value);
+       ring_frame frame;
+       frame = new({RING_NODE, 4'b0000}, address, 32'h0, SERVED, $sformatf("read %02h", address));
+@@ -983,7 +1042,7 @@
        tap_idle(1);
        wait_status((32'h1 << READY) | (32'h1 << CORE_RESET) | (32'h1 << KERNEL_VALID) | (32'h1 << RUNNING), 32'h1 << READY,
                    40, "ready after reset");
@@ -100,7 +150,100 @@
      endtask
  
      // core reset alone, with a start on the first two edges after release
-@@ -1531,7 +1561,7 @@
+@@ -1397,6 +1456,80 @@
+       stop_run(stop_cycle);
+     endtask
+ 
++    // STATUS read in the frames right behind a commit
++    // Busy rises when the node sends the commit, while the ready level still
++    // describes the previous commit until the drop of ready has crossed back
++    // from the core. So a read with busy set must show ready clear, and a
++    // commit number once shown ready must stay ready.
++    task status_behind_commit(setting_t setting, int chained);
++      ring_frame commit;
++      ring_frame frame;
++      ring_frame frames[$];
++      ring_frame reads[$];
++      logic [31:0] status;
++      logic [7:0] number;
++      longint last_byte;
++      int ready_read[int];
++      string history;
++      string where;
++      string earlier;
++      write_setting(setting);
++      wait_request_done();
++      read_status(status);
++      if (status[BUSY] || !status[READY])
++        fail($sformatf("bench error: STATUS %08h before the commit, expected ready and not busy", status));
++      ready_read[status[15:8]] = 0;
++      number = next_commit(status[15:8]);
++
++      // commit, then reads with no idle byte between the frames
++      commit = new({RING_NODE, 4'b1000}, REG_COMMIT, 32'h0, SERVED, $sformatf("commit %0d", number));
++      frames.push_back(commit);
++      for (int index = 1; index <= chained; index++) begin
++        frame = new({RING_NODE, 4'b0000}, REG_STATUS, 32'h0, SERVED,
++                    $sformatf("STATUS read %0d behind commit %0d", index, number));
++        frames.push_back(frame);
++        reads.push_back(frame);
++      end
++      ring_send_chain(frames);
++      ring_drain();
++
++      // go on reading until busy clears
++      status = reads[reads.size()-1].data;
++      while (status[BUSY] || !status[READY]) begin
++        if (reads.size() >= chained + 40)
++          fail($sformatf("commit %0d: STATUS %08h after %0d reads", number, status, reads.size()));
++        frame = new({RING_NODE, 4'b0000}, REG_STATUS, 32'h0, SERVED,
++                    $sformatf("STATUS read %0d behind commit %0d", reads.size() + 1, number));
++        ring_send(frame);
++        while (!frame.done) @(negedge vif.ring_clk);
++        reads.push_back(frame);
++        status = frame.data;
++      end
++
++      // check the reads in order
++      // Each read shows the register as its address byte arrived, which is
++      // counted in ring cycles from the commit's last byte.
++      history = "";
++      foreach (reads[index]) history = {history, $sformatf(" %08h", reads[index].data)};
++      last_byte = commit.sent + commit.length - 1;
++      foreach (reads[index]) begin
++        status = reads[index].data;
++        where = $sformatf("%s, %0d ring cycles after its last byte", reads[index].label, reads[index].sent + 1 - last_byte);
++        if (status[BUSY] && status[READY])
++          fail($sformatf("%s: STATUS %08h shows busy and ready, expected ready 0 while busy (reads:%s)", where, status,
++                         history));
++        if (status[READY] && !ready_read.exists(status[15:8])) ready_read[status[15:8]] = index + 1;
++        if (!status[READY] && ready_read.exists(status[15:8])) begin
++          earlier = ready_read[status[15:8]] == 0 ? "before the commit" : $sformatf("in read %0d", ready_read[status[15:8]]);
++          fail($sformatf("%s: STATUS %08h shows ready 0 for commit %0d, which read ready %s (reads:%s)", where, status,
++                         status[15:8], earlier, history));
++        end
++      end
++      note($sformatf("STATUS behind commit %0d, %0d reads back to back and %0d more:%s", number, chained,
++                     reads.size() - chained, history));
++      wait_ready(number);
++    endtask
++
+     // start near a commit: ignored, or accepted with exactly one of the two sets
+     task test_commit();
+       setting_t first_setting;
+@@ -1417,6 +1550,11 @@
+       alternate[1] = make_setting(q(10.5), q(0.5), q(3.25), 3000, -5000, 3, 0);
+       load_kernel(0, 256);
+       configure(first_setting);
++
++      // STATUS behind a commit while stopped, then the first setting again
++      expect_register(REG_STATUS, 32'h0001_0112, "STATUS after commit 1 with the kernel valid");
++      status_behind_commit(alternate[1], 6);
++      configure(first_setting);
+       start_run("first setting");
+       run_for(30);
+ 
+@@ -1531,7 +1669,7 @@
        // TAP identification and bypass
        tap_reset_state();
        tap_dr(32, 64'h0, out);
@@ -109,7 +252,7 @@
        tap_instruction(IR_BYPASS);
        tap_dr(9, 64'h0b3, out);
        if (out[8:0] !== 9'h166) fail($sformatf("BYPASS returned %03h for 0b3", out[8:0]));
-@@ -1540,17 +1570,17 @@
+@@ -1540,17 +1678,17 @@
        if (out[8:0] !== 9'h166) fail($sformatf("unused code 0110 returned %03h, expected bypass", out[8:0]));
        tap_instruction(IR_IDCODE);
        tap_dr(32, 64'h0, out);
@@ -130,7 +273,75 @@
  
        // BYPASS loaded in two halves with a pause between them
        tap_walk("11000100100110", 64'h0c30, out);
-@@ -2031,7 +2061,7 @@
+@@ -1831,9 +1969,42 @@
+         if (outcomes[index] != "w") fail($sformatf("a start %0d cycles after a kernel write won over it", index + 2));
+     endtask
+ 
++    // core reset with one start on a given clk edge after the release
++    // A start on the first two edges meets the reset synchronizer and is not
++    // counted. One on a later edge meets the phase set-up of the reset setting
++    // and is ignored and counted.
++    task start_after_core_reset(int start_edge, output int added);
++      logic [31:0] counted;
++      longint released;
++      wait_request_done();
++      @(posedge vif.clk);
++      #1.0;
++      vif.rst_n = 1'b0;
++      run = level_segment(cycle, '0, "core reset");
++      add_segment(run);
++      repeat (4) @(posedge vif.clk);
++      @(negedge vif.clk);
++      vif.rst_n = 1'b1;
++      released = cycle;
++      pending = RESET_SETTING;
++      pulse_start_at(released + start_edge);
++
++      // read the count once it has crossed
++      run_for(edges_at_most(RESET_COUNT_NS));
++      ring_read(REG_START_IGNORED, counted);
++      added = int'(counted) - ignored_starts;
++      ignored_starts = int'(counted);
++      note($sformatf("start on clk edge %0d after the core reset release (cycle %0d): START_IGNORED reads %0d, %0d more",
++                     start_edge, released + start_edge, counted, added));
++    endtask
++
+     task test_reset_start();
+       longint stop_cycle;
+       logic [31:0] status;
++      string counts;
++      string wanted;
++      int added;
++      int first_wrong;
+       load_kernel(0, 256);
+       configure(make_setting(q(10.5), q(2.25), q(4.0), 3000, 6000, 1, 2));
+       start_run("before the core reset");
+@@ -1856,6 +2027,24 @@
+       end
+       note("the reset setting gives eight high and eight low samples in every cycle");
+       stop_run(stop_cycle);
++
++      // one start on each of the first eight edges after a core reset
++      expect_ignored_count("ignored starts before the core resets");
++      counts = "";
++      wanted = "";
++      first_wrong = 0;
++      for (int start_edge = 1; start_edge <= 8; start_edge++) begin
++        start_after_core_reset(start_edge, added);
++        counts = start_edge == 1 ? $sformatf("%0d", added) : $sformatf("%s,%0d", counts, added);
++        wanted = start_edge == 1 ? "0" : $sformatf("%s,%0d", wanted, start_edge > 2);
++        if (added != int'(start_edge > 2) && first_wrong == 0) first_wrong = start_edge;
++      end
++      if (first_wrong != 0)
++        fail($sformatf("starts on clk edges 1 to 8 after a core reset: START_IGNORED rose by %s, expected %s, wrong at edge %0d",
++                       counts, wanted, first_wrong));
++      note($sformatf("starts on clk edges 1 to 8 after a core reset: START_IGNORED rose by %s", counts));
++      wait_status((32'h1 << CORE_RESET) | (32'h1 << READY) | (32'h1 << BUSY) | (32'h1 << RUNNING) | 32'h00ff_0000,
++                  32'h1 << READY, 20, "ready event 0 after the last core reset");
+       expect_error(32'h0, "no error");
+     endtask
+ 
+@@ -2031,7 +2220,7 @@
        end
        tap_cycle(1'b1, 1'b0, bit_out);
        tap_cycle(1'b0, 1'b0, bit_out);
@@ -139,7 +350,7 @@
        note("TMS on the first two edges after the TAP reset was ignored");
  
        // no second BIST run, kernel kept
-@@ -2060,6 +2090,492 @@
+@@ -2060,6 +2249,492 @@
        expect_error(32'h0, "no error");
      endtask
  
@@ -632,7 +843,7 @@
      task watchdog();
        #(watchdog_ns * 1.0);
        fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
-@@ -2107,6 +2623,7 @@
+@@ -2107,6 +2782,7 @@
          "arming": test_arming();
          "reload": test_reload();
          "reset_start": test_reset_start();

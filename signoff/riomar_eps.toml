@@ -25,6 +25,15 @@ sdc = ["constraints/riomar_eps_shift.sdc"]
 name = "bist"
 sdc = ["constraints/riomar_eps_bist.sdc"]
 
+# Core to ring status
+# Release 1.0 registers running and stopping side by side, and both change at
+# the end of a stop, so the ring can read running for one cycle then. Release
+# 1.1 and the grade cross them in a code that changes one bit at a time.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_xfer.core_status"]
+reason = "ready, running, stopping, kernel valid and BIST active pass per-bit synchronizers; running and stopping change together at the end of a stop, which release 1.0 keeps and later releases mend"
+
 # Partition views of the 1.0 layout
 [[macro]]
 name = "eps_part"

@@ -27,6 +27,12 @@ sdc = ["constraints/riomar_eps_shift.sdc"]
 name = "bist"
 sdc = ["constraints/riomar_eps_2g4_bist.sdc"]
 
+# Core to ring status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_xfer.core_status", "u_cfg_xfer.core_running", "u_cfg_xfer.core_stopping"]
+reason = "ready, kernel valid and BIST active are levels that pass per-bit synchronizers; running and stopping cross in a code that changes one bit a core cycle, so the one-core-period bound on the crossing keeps its bits in order"
+
 # Partition views of the grade's own partition layout, whose sign-off run
 # the levels check reads
 [[macro]]
@@ -74,4 +80,14 @@ fails = "bench"
 # BIST done comes only after a whole March
 [[fault]]
 patch = "tests/cases/faults/bist_done_early.patch"
+fails = "bench"
+
+# A start ignored in the first cycles after a core reset is counted, and
+# STATUS never shows ready while a commit is busy
+[[fault]]
+patch = "tests/cases/faults/grade_status_ignored_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/grade_status_ready_unmasked.patch"
 fails = "bench"

@@ -69,10 +69,12 @@ from = ["u_ring_node.request_*"]
 reason = "the request payload is held in the ring domain until its toggle has passed the core synchronizer"
 
 # Core to ring status and events
+# Each configuration lists its status registers, whose code differs between
+# release 1.0 and the later ones.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_xfer.core_status", "u_cfg_xfer.core_up", "u_cfg_xfer.acknowledge_toggle", "u_cfg_xfer.ready_toggle", "u_cfg_xfer.ignored_toggle"]
-reason = "quasi-static status bits pass per-bit synchronizers, and the request acknowledge and the ready and ignored-start events are toggles"
+from = ["u_cfg_xfer.core_up", "u_cfg_xfer.acknowledge_toggle", "u_cfg_xfer.ready_toggle", "u_cfg_xfer.ignored_toggle"]
+reason = "the core's link state is a level that changes once per core reset, and the request acknowledge and the ready and ignored-start events are toggles"
 
 [[crossing]]
 scheme = "qualified"

@@ -26,6 +26,13 @@ sdc = ["constraints/riomar_eps_shift.sdc"]
 name = "bist"
 sdc = ["constraints/riomar_eps_bist.sdc"]
 
+# Core to ring status
+# The 1.0 registers core_status[3] and [2] hold the engine state code of 1.1
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_xfer.core_status"]
+reason = "ready, kernel valid and BIST active are levels that pass per-bit synchronizers; core_status[3:2] hold running and stopping in a code that changes one bit a core cycle, so the one-core-period bound on the crossing keeps its bits in order"
+
 # Partition views of the 1.0 layout
 [[macro]]
 name = "eps_part"
@@ -84,4 +91,14 @@ fails = "bench"
 # BIST done comes only after a whole March
 [[fault]]
 patch = "tests/cases/faults/bist_done_early.patch"
+fails = "bench"
+
+# A start ignored in the first cycles after a core reset is counted, and
+# STATUS never shows ready while a commit is busy
+[[fault]]
+patch = "tests/cases/faults/status_ignored_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/status_ready_unmasked.patch"
 fails = "bench"

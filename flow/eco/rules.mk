@@ -1,7 +1,7 @@
 # Release 1.1: metal-only change of the top
 
 ECO_SOURCE ?= $(ECO)/source
-ECO_PATCHES ?= eco/bench.patch eco/design.patch
+ECO_PATCHES ?= eco/bench.patch eco/design.patch eco/status.patch
 ECO_FROZEN_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv model/*.sv)
 
 .PHONY: eco eco-source eco-synth eco-patch eco-timing
@@ -173,6 +173,8 @@ checks-eco: | build/.made
 	@status=0; \
 	$(MAKE) --no-print-directory checks $(ECO_CHECK_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-spares eco-tracks || status=1; \
+	$(MAKE) --no-print-directory status-skew status-skew-faults STATUS_SKEW=$(ECO)/checks/status_skew \
+	  STATUS_SKEW_FAULTS=$(ECO)/checks/faults/status-skew || status=1; \
 	exit $$status
 
 # Spare cells of the changed top

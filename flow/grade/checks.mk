@@ -47,7 +47,12 @@ GRADE_CHECK_ARGS += $(call grade_check,CHECK_PERIOD_NS,$(GRADE_PERIOD)) \
 .PHONY: checks-2g4
 checks-2g4: | build/.made
 	@echo "checks-2g4: own checks of the grade in $(GRADE_CHECKS)"
-	@$(MAKE) --no-print-directory checks $(GRADE_CHECK_ARGS)
+	@status=0; \
+	$(MAKE) --no-print-directory checks $(GRADE_CHECK_ARGS) || status=1; \
+	$(MAKE) --no-print-directory status-skew status-skew-faults STATUS_SKEW_SOURCE=$(GRADE_SOURCE) \
+	  STATUS_SKEW=$(GRADE_CHECKS)/status_skew STATUS_SKEW_FAULTS=$(GRADE_CHECKS)/faults/status-skew \
+	  STATUS_SKEW_PATCHES="$(GRADE_PATCHES)" || status=1; \
+	exit $$status
 
 # Run one check on the grade, for example checks-2g4-flat-timing
 checks-2g4-%: | build/.made

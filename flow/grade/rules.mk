@@ -3,7 +3,7 @@
 GRADE := build/2g4
 GRADE_PERIOD := 6.666
 GRADE_SOURCE := $(GRADE)/source
-GRADE_PATCHES := eco/bench.patch eco/design.patch $(wildcard eco/grade_2g4.patch)
+GRADE_PATCHES := eco/bench.patch eco/design.patch eco/status.patch $(wildcard eco/grade_2g4.patch)
 GRADE_PART := $(GRADE)/eps_part
 GRADE_TOP := $(GRADE)/riomar_eps
 GRADE_TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(GRADE_PART)/views/eps_part.lef
