@@ -259,7 +259,7 @@ one 40 ns clock. Drive them the same way.
 
 Run the memory BIST from the TAP in mode ``bist``, with ``test_mode`` low and
 the clocks at their nominal periods. The instruction register has 4 bits,
-and ``IDCODE`` (``0001``, which captures ``0x0E550001``) is selected after
+and ``IDCODE`` (``0001``, which captures ``0x1E550001``) is selected after
 Test-Logic-Reset. Load ``MBIST_RUN`` (``1000``) and update its 1-bit data
 register with 1 to start a run, which tests all 16 SRAMs with March C- in
 about 77 us. Then load ``MBIST_STATUS`` (``1001``) and shift its 18 bits

@@ -8,9 +8,15 @@ sample arithmetic, the register ring, the TAP, the memory BIST, the resets, and
 the outcome wherever two requests meet. It is written so that you can verify
 the design from it alone.
 
-This page describes release 1.1. Release 1.0 differs in three places: its
-``CONTROL`` register has no start bit, its ``ID`` reads ``0x45505301``, and
-its ``IDCODE`` captures ``0x0E550001``.
+This page describes release 1.1.1 and the 2.4 GS/s grade's release 1.2.1,
+whose only difference here is the core clock. Releases 1.1 and 1.2 differ in
+three places: ``STATUS[1]`` can read 1 while ``STATUS[0]`` is set,
+``STATUS[3:2]`` can read running for one ``ring_clk`` cycle at the end of a
+stop, and a start ignored on the third ``clk`` edge after ``rst_n`` rises, or
+held in the core during a ring reset, is not counted. Release 1.0 differs in
+those three places and in three more: its ``CONTROL`` register has no start
+bit, its ``ID`` reads ``0x45505301``, and its ``IDCODE`` captures
+``0x0E550001``.
 
 Top-level ports
 ---------------
@@ -277,8 +283,11 @@ pulses that rose on a sample before ``n_s`` are kept: sample ``n >= n_s`` keeps
 its naive level and edges only when ``r >= n - n_s + 1``. The engine is idle in
 the first cycle ``c`` with ``16 (c - c_s) >= W``, and stopped one cycle later,
 when the last residuals have been added. A stop while the engine is stopped
-or stopping does nothing. Which cycle ``c_s`` is depends on the ring
-crossing; a testbench compares the output with each candidate cycle.
+or stopping does nothing. A stop taken by the core on ``clk`` edge x (the
+window is given under Software start) acts from ``c_s = x - e0``, where e0 is
+the edge that sampled the run's start, so from the cycle that a start taken
+on edge x would begin. A BIST run stops the engine in the same way, with x
+the edge on which the core sets BIST active.
 
 Register ring
 -------------
@@ -292,8 +301,10 @@ first. A byte sampled on ``ring_in_data`` at a rising edge of ``ring_clk`` is
 on ``ring_out_data`` for the next node to sample at the sixth rising edge
 after it (it changes on the fifth), so that the node can rewrite the header
 once the whole frame is in. A frame whose valid drops before its sixth byte is passed on but not
-served, and the rest of a frame that began while the node was in reset is
-dropped. Header bits:
+served. After ``ring_rst_n`` rises, the node drops every byte until
+``ring_in_valid`` has been low on a rising edge, counting from the second edge
+after the rise, so a frame cut by the reset and every frame behind it with no
+idle byte are lost. Header bits:
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +330,9 @@ held when the address byte arrived.
 Registers
 ~~~~~~~~~
 
-All registers are 32 bits; unused bits read 0.
+All registers are 32 bits; unused bits read 0. Write-only registers and
+unused addresses read 0. A write to ``ID``, ``STATUS`` or an unused address is
+served, not refused, and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +385,11 @@ All registers are 32 bits; unused bits read 0.
    * - 0x0D
      - ``START_IGNORED``
      - RW
-     - ``[15:0]`` ignored starts, saturating; any write clears it. The count can lag the starts by about 1 us
+     - ``[15:0]`` ignored starts, saturating; any write clears it. The node adds one ignored start per
+       ``ring_clk`` cycle, so the count can lag the starts by about 0.5 us plus 40 ns for each start not
+       yet counted. A core reset can lose the ignored starts that have not yet crossed to the node. A
+       ring reset loses those that the node has not yet counted, except starts still held in the core,
+       which are counted after it
    * - 0x0E
      - ``KERNEL_ADDR``
      - RW
@@ -388,7 +405,7 @@ All registers are 32 bits; unused bits read 0.
    * - 0x11
      - ``ERROR``
      - RW
-     - Sticky error flags; writing 1 clears a flag
+     - Sticky error flags; writing 1 clears a flag. A flag set in the cycle of its clear stays set
 
 Reset values are those of the reset setting; ``KERNEL_ADDR``, ``KERNEL_LOW``,
 ``START_IGNORED`` and ``ERROR`` reset to 0.
@@ -418,7 +435,15 @@ Reset values are those of the reset setting; ``KERNEL_ADDR``, ``KERNEL_LOW``,
    * - ``[15:8]``
      - commit sequence number of the last commit sent (1 to 255, wrapping past 0)
    * - ``[23:16]``
-     - sequence number of the last ready event (0 after a core reset)
+     - sequence number of the last ready event, 0 after a core or ring reset. After a ring reset it
+       can show a commit sent before the reset
+
+Bits 4 and 5, and bit 1 while bit 0 is clear, follow the core within one
+``clk`` cycle and three ``ring_clk`` cycles, and bits 2 and 3 within two
+``clk`` cycles and three ``ring_clk`` cycles. Bit 1 reads 0 while bit 0 is
+set. Bit 6 is set within three ``ring_clk`` cycles of ``rst_n`` falling. It
+clears within five ``clk`` cycles and four ``ring_clk`` cycles of ``rst_n``
+rising, or of three ``ring_clk`` cycles after the fall if that is later.
 
 .. list-table:: ``ERROR``
    :header-rows: 1
@@ -438,21 +463,33 @@ Requests to the core
 
 Commits, controls, software starts and kernel writes are requests. The node holds one request
 at a time and copies what it carries, so the shadow registers can be written
-again at once. A request meets these outcomes:
+again at once. The core takes every request in the window given for a
+software start (see Software start). A request meets these outcomes:
 
 * A commit of an illegal setting is refused in the node (``ERROR[0]``, frame
   refused) and sends nothing.
 * A request while the core is in reset or while another request is in flight
-  is refused (``ERROR[2]``, frame refused).
+  is refused (``ERROR[2]``, frame refused). With L the ``ring_clk`` edge that
+  takes a request's last byte, ``STATUS[7]`` is set on edge L + 1 and clears
+  on edge L + 5 for a commit or control, so a frame sent right behind it with
+  no idle byte is served. For a kernel write it clears by edge L + 6, or later
+  while a phase set-up is running.
 * A commit is accepted at any time, also while the engine runs. It increments
   the commit sequence number and sets busy. The core computes S, F and the 16
   start phases and fills the pending set of all four partitions; until then
-  ready is 0 and starts are ignored. The running pulse is never disturbed.
+  ready is 0 and starts are ignored. The set-up ends at most 34 ``clk``
+  cycles after the core takes the commit. A commit makes the pending set not
+  ready from the next edge, so a start sampled on the edge that takes the
+  commit sees the pending set as it was. The running pulse is never
+  disturbed.
 * A kernel write is performed only when the engine is stopped and no BIST run
   is active. Otherwise the core refuses it and sets ``ERROR[1]``; the node has
   already sent the request by then, so the frame returns served. The first
   accepted kernel write clears kernel valid before its data reaches the
-  partitions.
+  partitions, on the third edge after the edge that takes it, or on the third
+  edge after the phase set-up ends if one is running. A start sampled before
+  that edge wins if it would be accepted alone, and the write is then refused
+  (``ERROR[1]``).
 * ``CONTROL.set kernel valid`` is performed after every earlier request, so
   software sets it after the last kernel write.
 
@@ -505,11 +542,12 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
    * - ``MBIST_RUN``
      - 1000
      - 1
-     - Update-DR with 1 requests a BIST run
+     - Update-DR with 1 requests a BIST run. Captures 0
    * - ``MBIST_STATUS``
      - 1001
      - 18
-     - Captures ``{fail[15:0], pass, done}``, ``done`` in bit 0
+     - Captures ``{fail[15:0], pass, done}``, ``done`` in bit 0. Captures 0 from a run request until
+       up to three ``tck`` cycles after the run ends
    * - ``BYPASS``
      - 1111
      - 1
@@ -551,7 +589,10 @@ inputs on the first two edges.
        clears kernel valid and the BIST result, and drops any request in
        flight without performing it; the ring sees core in reset, busy
        clear and then a ready event with sequence number 0. Starts are
-       ignored until ready.
+       ignored until ready. The node sees the reset within three
+       ``ring_clk`` cycles of ``rst_n`` falling. A request that it sends
+       after ``rst_n`` falls and before then returns served and is dropped,
+       and a commit among them still advances the commit sequence number.
    * - ``ring_rst_n``
      - The node's registers return to their reset values and no byte is
        passed on. A request in flight is performed at most once, or
@@ -572,9 +613,9 @@ Where requests meet
    * - Case
      - Outcome
    * - Start and commit together
-     - The start sees the pending set as it was; if it was ready the start
-       is accepted and the commit's values replace the pending set
-       afterwards, for the next start
+     - A start sampled on the edge that takes the commit sees the pending
+       set as it was. If that set was ready, the start is accepted and the
+       commit's values replace the pending set afterwards, for the next start
    * - Start during phase set-up
      - Ignored and counted, whatever the cycle offset
    * - Start while running or stopping
@@ -590,7 +631,8 @@ Where requests meet
    * - MBIST_RUN while running
      - Stop first, then the run
    * - Stop and start in one cycle
-     - A start while running is ignored, so the stop wins
+     - While running, the start is ignored and the stop acts. While stopped,
+       the stop does nothing and the start follows the usual rules
    * - ``CONTROL`` write with bits 0 and 2 set
      - A start request alone; the stop bit is ignored
    * - Software start while running, stopping, during BIST, during phase
@@ -606,8 +648,10 @@ Where requests meet
      - Ignored, the TAP stays in Test-Logic-Reset
    * - ``start`` in the first two ``clk`` edges after ``rst_n`` rises
      - Ignored and not counted
-   * - Start and the first kernel write of a reload in one cycle
-     - The start wins and the write is refused, ``ERROR[1]``
+   * - Start and the first kernel write of a reload
+     - A start sampled before the edge on which the write clears kernel valid
+       wins if it would be accepted alone, and the write is refused,
+       ``ERROR[1]``. A later start is ignored and counted
    * - Set kernel valid during BIST
      - Does nothing, kernel valid stays clear
    * - ``START_IGNORED`` cleared while ignored starts are still crossing
