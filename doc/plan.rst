@@ -255,8 +255,13 @@ removal are timed like data.
 
 Four kinds of signal cross between the domains. Requests go from the ring
 to the core as a held payload qualified by a synchronized toggle. Status
-comes back through per-bit synchronizers on quasi-static bits, and events
-through a handshake. The BIST start goes from the TAP to the core, and the
+levels come back through per-bit synchronizers, and events through a
+handshake. The engine state (running, stopping) crosses as a code that
+changes one bit a core cycle: at the end of a stop running falls a cycle
+before stopping, and the ring reads running low with stopping high as
+stopping. The one-core-period bound on the crossing keeps the bits of the
+code in order. Release 1.0 changes both bits at one edge, so its ring can
+read running for one ring cycle at the end of a stop. The BIST start goes from the TAP to the core, and the
 BIST result returns with done synchronized and the result bits qualified by
 done. Each reset is also synchronized into the partner domains, so a reset
 of one side is never seen as a request or an event.
@@ -884,6 +889,13 @@ core takes the request. ``ID`` reads ``0x45505302`` and the TAP's
 ``IDCODE`` carries version 1 (``0x1E550001``). ``doc/interface.rst`` gives
 the behaviour in full.
 
+Release 1.1.1 adds to it, on the same layouts, the repair of three faults at
+the ring-to-core boundary (``doc/interface.rst`` names them): the core keeps
+counting ignored starts and keeps a waiting ready event while its link to
+the ring is down, ``STATUS[1]`` shows ready only while no commit is busy,
+and running and stopping cross in a code that changes one bit a cycle, from
+two flops that have no reset. Only releases 1.1.1 and 1.2.1 are handed off.
+
 The base layers of both levels are fixed, so the change is made in metal
 and via layers alone, with the spare gates that 1.0 placed:
 
@@ -906,9 +918,11 @@ and via layers alone, with the spare gates that 1.0 placed:
 The frozen design's RTL and scripts stay as they are, so ``make`` still
 rebuilds the 1.0 database. The change lives in ``eco/``:
 ``eco/design.patch`` changes the RTL (ring node, transfer, start and the
-two identity constants) and ``eco/bench.patch`` adds the testbench run
-``test=software_start`` and checks both identity values as numbers. ``make
-eco-source`` applies both to a copy in ``build/eco/source``. The rest is a
+two identity constants), ``eco/status.patch`` holds the repair of 1.1.1, and
+``eco/bench.patch`` adds the testbench run ``test=software_start``, checks
+both identity values as numbers, and adds the checks of the repair to
+``test=reset_start`` and ``test=commit``. ``make eco-source`` applies all
+three to a copy in ``build/eco/source``. The rest is a
 sequence of scripted stages on the routed 1.0 top (``flow/eco/rules.mk``):
 
 .. list-table::
@@ -942,7 +956,8 @@ sequence of scripted stages on the routed 1.0 top (``flow/eco/rules.mk``):
      - Runs every own check of 1.0 on the changed top, and the change's
        own spare and free-track checks
 
-The patch uses nine spare gates and one spare tie cell:
+The patch uses eleven spare gates and four spare tie cells, and moves
+three pins onto nets of 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -977,6 +992,24 @@ The patch uses nine spare gates and one spare tie cell:
    * - ``idcode_version``
      - ``spare_0_10_2_mux_0``
      - Capture value of ``IDCODE`` bit 28
+   * - ``ready_wait``
+     - ``spare_0_7_0_tiehi_0``
+     - ``ready_pending`` is kept while the link is down
+   * - ``ready_linked``
+     - none (1.0 net ``_01182_``)
+     - The ready event is sent on ``core_linked``
+   * - ``ignored_wait``
+     - none (1.0 net ``net1471``)
+     - ``ignored_pending`` counts on while the link is down
+   * - ``running_reset``, ``stopping_reset``
+     - ``spare_0_10_2_tiehi_0``, ``spare_0_9_2_tiehi_0``
+     - ``core_status[3]`` and ``[2]`` (running, stopping) lose their reset
+   * - ``stopping_next``
+     - ``spare_0_9_2_mux_0``
+     - ``core_status[2] ? core_status[3] : stopping``
+   * - ``ready_status``
+     - ``spare_0_8_1_mux_0``
+     - ``STATUS[1]`` is ready and not busy
 
 2.4 GS/s grade (release 1.2)
 ----------------------------
@@ -990,6 +1023,11 @@ out afresh in the same outline and with the same top pins, so that a chip
 can take either grade's abstract in the same place. Every other target of
 the specification holds unchanged at the faster clock. Releases 1.0 and 1.1
 are built exactly as before.
+
+Release 1.2.1 is the grade with the repair of release 1.1.1. Its top is
+synthesized and laid out afresh by the same flow, and its fill list was
+written again from the new layout's own screens (Metal fill). Its partition
+is that of release 1.2, byte for byte.
 
 The grade is built in ``build/2g4`` (``flow/grade/rules.mk``). ``make
 grade-source`` copies the frozen sources, applies ``eco/bench.patch``,

@@ -28,6 +28,10 @@ sdc = ["constraints/riomar_eps_bist.sdc"]
 
 # Core to ring status
 # The 1.0 registers core_status[3] and [2] hold the engine state code of 1.1
+[[retimed]]
+registers = ["u_cfg_xfer.core_status", "u_cfg_xfer.core_running", "u_cfg_xfer.core_stopping"]
+reason = "the metal-only change keeps 1.0's register names, so the layout's core_status[3] and [2] hold the RTL's core_running and core_stopping and its core_status[4], [1] and [0] the RTL's core_status[2:0]; equiv proves all five against the resynthesized RTL"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_xfer.core_status"]
@@ -58,10 +62,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The patch reconnects 32 nets: 9 new, 13 of 1.0's logic and 10 spare tie nets
+# The patch reconnects 50 nets: 11 new, 24 of 1.0's logic and 15 spare tie nets
 [[goal]]
 figure = "nets_rerouted"
-max = 32
+max = 50
 
 # Full-rate workload
 [power]

@@ -11,13 +11,22 @@
 #   id_low          read data bit 0 without the ID term          _04688_ ring_in_data == 0, cut at _10312_
 #   id_high         read data bit 1 | ring_in_data == 0          _04711_ read data bit 1, _04688_
 #   idcode_version  dr_shift[28] next state, 1 at IDCODE capture _05626_ Capture-DR, _05859_ !Capture-DR || IDCODE
+#   ready_wait      ready_pending kept while the link is down    ring_alive, cut at _10697_
+#   ready_linked    ready_send at _10699_ with core_linked       _01182_ core_linked, for core_linked_hold
+#   ignored_wait    ignored_pending kept while the link is down  net1471 !ignored_send, for ring_alive at _10928_ and _10937_
+#   running_reset   core_running without reset                   net2926 core reset, cut at core_status[3]
+#   stopping_reset  core_stopping without reset                  net2027 core reset, cut at core_status[2]
+#   stopping_next   core_stopping ? core_running : stopping      core_status[3:2], u_start.state[1] stopping
+#   ready_status    STATUS bit 1, ready & !busy                  core_state_sync.q[4] ready, u_ring_node.busy
 #
 # Each change takes the nearest free spare of its type, drives a new net
 # eco_<change>, and moves each listed pin onto it from the net named after the
-# pin. An input is a net of 1.0, the net of an earlier change, or 1 for a
-# spare tie-high. A tie-low change moves its pins onto a spare tie-low net.
-# A mux with A1 at 1 is an OR, and the other muxes set the next state of
-# 1.1 while their select is 1.
+# pin. An input is a net of 1.0, the net of an earlier change, 1 for a spare
+# tie-high or 0 for a spare tie-low, where a pin already on a spare tie-low
+# stays. A tie change moves its pins onto the net of the nearest spare tie
+# cell of its type, and a net change moves them onto the 1.0 net it names.
+# A mux with A1 at 1 is an OR, one with A1 at 0 is A0 & !S, and the other
+# muxes set the next state of 1.1 while their select is 1.
 set changes {
   control_data   sg13g2_mux2_1  {S {u_ring_node.stage_data[2][2]} A0 _05042_ A1 1}
                                 {_10666_ C _05042_}
@@ -35,6 +44,20 @@ set changes {
                                 {_10335_ A1 _04711_}
   idcode_version sg13g2_mux2_1  {S _05626_ A0 _05887_ A1 _05859_}
                                 {{u_tap.dr_shift[28]$_DFFE_PP0P_} D _05887_}
+  ready_wait     sg13g2_tiehi   {}
+                                {_10697_ B1 {u_cfg_xfer.u_ring_state_sync.q[1]}}
+  ready_linked   net            {_01182_}
+                                {_10699_ B u_cfg_xfer.core_linked_hold}
+  ignored_wait   net            {net1471}
+                                {_10928_ A {u_cfg_xfer.u_ring_state_sync.q[1]} _10937_ A {u_cfg_xfer.u_ring_state_sync.q[1]}}
+  running_reset  sg13g2_tiehi   {}
+                                {{u_cfg_xfer.core_status[3]$_DFF_PP0_} RESET_B net2926}
+  stopping_reset sg13g2_tiehi   {}
+                                {{u_cfg_xfer.core_status[2]$_DFF_PP0_} RESET_B net2027}
+  stopping_next  sg13g2_mux2_1  {S {u_cfg_xfer.core_status[2]} A0 {u_start.state[1]} A1 {u_cfg_xfer.core_status[3]}}
+                                {{u_cfg_xfer.core_status[2]$_DFF_PP0_} D {u_start.state[1]}}
+  ready_status   sg13g2_mux2_1  {S u_ring_node.busy A0 {u_cfg_xfer.u_core_state_sync.q[4]} A1 0}
+                                {_10328_ A2 {u_cfg_xfer.u_core_state_sync.q[4]}}
 }
 
 # Load each spare tie cell with eight inputs at most
@@ -96,6 +119,16 @@ proc source_point {net} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
   }
   fail "net [$net getName] has no driver"
+}
+
+# Give the master of the spare tie cell that drives a net, or nothing
+proc tie_master {net} {
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isOutputSignal] && [dict exists $::spares $name] && [string match sg13g2_tie* [dict get $::spares $name master]]} {
+      return [dict get $::spares $name master]
+    }
+  }
 }
 
 proc input_count {net} {
@@ -204,7 +237,11 @@ proc edit {net} {
 }
 
 proc move {iterm net} {
-  if {[set old [$iterm getNet]] ne "NULL"} {
+  set old [$iterm getNet]
+  if {$old eq $net} {
+    return
+  }
+  if {$old ne "NULL"} {
     edit $old
     $iterm disconnect
   }
@@ -221,8 +258,12 @@ proc take_gate {change master inputs moved point} {
   set ::free [lsearch -all -inline -not -exact $::free $spare_name]
   $spare setDoNotTouch 0
   foreach {pin name} $inputs {
-    if {$name eq "1"} {
-      set tie [lindex [nearest_spare sg13g2_tiehi [center $spare]] 0]
+    set old [[$spare findITerm $pin] getNet]
+    if {$name eq "0" && $old ne "NULL" && [tie_master $old] eq "sg13g2_tielo"} {
+      continue
+    }
+    if {$name in {0 1}} {
+      set tie [lindex [nearest_spare [expr {$name ? "sg13g2_tiehi" : "sg13g2_tielo"}] [center $spare]] 0]
       set net [[output_iterm $tie] getNet]
     } else {
       set net [net_named $name]
@@ -274,12 +315,31 @@ foreach {change master inputs moves} $changes {
   set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
   set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
 
-  if {$master ne "sg13g2_tielo"} {
+  # Move the pins onto a net of 1.0, recorded with its driver
+  if {$master eq "net"} {
+    set net [net_named [lindex $inputs 0]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      fail "$change: [$net getName] has no driving cell"
+    }
+    foreach iterm $moved {
+      move $iterm $net
+    }
+    record $change $driver [distance [center $driver] [list $x $y]] [$net getName] $moved
+    continue
+  }
+
+  if {![string match sg13g2_tie* $master]} {
     take_gate $change $master $inputs $moved [list $x $y]
     continue
   }
 
-  # Tie the pins low
+  # Tie the pins
   lassign [nearest_spare $master [list $x $y]] spare length
   set net [[output_iterm $spare] getNet]
   foreach iterm $moved {
@@ -346,13 +406,14 @@ puts $handle [join $changed \n]
 close $handle
 
 # Record each spare with the farthest pin that it now reaches: the drivers
-# of its inputs and the loads of its new net, or the pins that it ties
+# of its inputs and the loads of its new net, or the pins that it ties. A
+# net change is recorded with its driver and the pins it took over.
 set handle [open $::env(ECO_REPORT) w]
 puts $handle "# change spare master distance_um farthest_um net moved_pins"
 foreach record $records {
   lassign $record change spare length net moved
   set points [lmap iterm $moved {center [$iterm getInst]}]
-  if {![string match sg13g2_tie* [[$spare getMaster] getName]]} {
+  if {[dict exists $spares [$spare getName]] && ![string match sg13g2_tie* [[$spare getMaster] getName]]} {
     foreach iterm [$spare getITerms] {
       if {[$iterm isInputSignal]} {
         lappend points [source_point [$iterm getNet]]
