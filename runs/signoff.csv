@@ -63,7 +63,7 @@ riomar_eps_2g4,bench_steady_start_ns,165880
 riomar_eps_2g4,cell_area_um2,210140
 riomar_eps_2g4,core_area_um2,6.13611e+06
 riomar_eps_2g4,die_area_um2,6.3425e+06
-riomar_eps_2g4,excepted_endpoints,4952
+riomar_eps_2g4,excepted_endpoints,4948
 riomar_eps_2g4,exceptions,13
 riomar_eps_2g4,hold_slack_ns,0.073017
 riomar_eps_2g4,max_delays_ns,46.666
@@ -82,7 +82,7 @@ riomar_eps_eco,bench_steady_start_ns,166152
 riomar_eps_eco,cell_area_um2,208153
 riomar_eps_eco,core_area_um2,6.13611e+06
 riomar_eps_eco,die_area_um2,6.3425e+06
-riomar_eps_eco,excepted_endpoints,4952
+riomar_eps_eco,excepted_endpoints,4948
 riomar_eps_eco,exceptions,13
 riomar_eps_eco,hold_slack_ns,0.066963
 riomar_eps_eco,max_delays_ns,47.5
