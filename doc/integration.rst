@@ -12,17 +12,19 @@ resets and the TAP are defined in ``doc/interface.rst``. This page gives what
 you need to place, clock, feed and test the block in the chip, and every
 figure names the run record it comes from.
 
-The hand-off is that of release 1.1, which adds a software start and a new
-revision to release 1.0 in metal and via layers alone
-(``runs/eco-signoff-01.rst``). Outline, pins, clock tree, supply, resets,
-scan and every figure below are those of 1.0 unless the text says
-otherwise.
+The hand-off is that of release 1.1.1, which adds a software start, a new
+revision and the repair of three faults at the ring-to-core boundary to
+release 1.0 in metal and via layers alone (``runs/eco-signoff-01.rst``,
+``runs/status-repair-01.rst``, signed off in ``runs/release-08.rst``). On
+this page 1.1 stands for release 1.1.1 and the grade for its release 1.2.1.
+Outline, pins, clock tree, supply, resets, scan and every figure below are
+those of 1.0 unless the text says otherwise.
 
-Masks of release 1.1
-~~~~~~~~~~~~~~~~~~~~
+Masks of release 1.1.1
+~~~~~~~~~~~~~~~~~~~~~~
 
-Against the filled GDS of 1.0, release 1.1 changes these masks of the top,
-and only along its 32 changed nets and in the fill near them: Metal2,
+Against the filled GDS of 1.0, release 1.1.1 changes these masks of the top,
+and only along its 50 changed nets and in the fill near them: Metal2,
 Metal3, Metal4, Metal5, Via1, Via2, Via3 and Via4, and TopMetal1 in its
 fill alone, which keeps 2 um away from the software start's path and its
 launch clock (``runs/release-04.rst``). Every other mask is the same shape
@@ -290,12 +292,14 @@ Top                 102     1,224  126.8 um
 ``eps_part``, each  18      216    120.7 um
 ==================  ======  =====  ==========================
 
-Release 1.1 uses nine of the top's spare gates and one tie cell
+Release 1.1.1 uses eleven of the top's spare gates and four tie cells
 (``doc/plan.rst``). Every group keeps unused cells, and the farthest
 standard cell lies 121.8 um from a group that keeps one, over the cells
-without decap and fill (``make eco-spares``). Five of the top's 102 muxes
-are used, so the nearest unused mux can be up to 207.5 um away; the
-other kinds stay within about 124 um.
+without decap and fill (``make eco-spares``). Seven of the top's 102 muxes
+are used, so the nearest unused mux can be up to 210.3 um away; the
+other kinds stay within about 124 um. Note that ``spare_0_8_2_mux_0`` and
+two inverters of group ``0_7_2`` are unused but cannot be reached under
+the present wiring (``flow/eco/blocked_spares.txt``).
 
 The hand-off spare list (``riomar_eps_spares.txt``) has one line per cell
 with its group, instance name, master, lower-left corner in die
@@ -303,7 +307,7 @@ coordinates, width and height (um), orientation and the state of each pin
 (``0`` or ``1`` for a tie, ``clock``, or ``open``). It covers the top's 102
 groups and the 18 groups of each partition, 2,079 unused cells, with each
 partition cell named under its partition instance (``u_part1/...``). The
-nine spare gates that release 1.1 uses are left out.
+eleven spare gates that release 1.1.1 uses are left out.
 For a metal-only change, pick the group nearest the logic you change, cut
 the spare's inputs from their tie cell and connect them on the metal layers
 above. Note that the four partitions are one layout, so a change inside
@@ -418,12 +422,13 @@ Level           Mode     Sign-off port paths compared   Largest difference (ps)
 2.4 GS/s grade
 --------------
 
-Release 1.2 is the 2.4 GS/s grade of the block. It has the function of
-release 1.1, and both levels are laid out afresh with the core clock at
+Release 1.2.1 is the 2.4 GS/s grade of the block. It has the function of
+release 1.1.1, and both levels are laid out afresh with the core clock at
 6.666 ns (150 MHz) instead of 7.5 ns, so the 16 samples of each cycle
-reach the DAC at 2.4 GS/s. It is signed off at commit ``1781073``, whose
-fresh clone gave SIGNOFF PASS at both levels of the grade and built its
-views (``runs/release-07.rst``). This section gives what differs from 1.1
+reach the DAC at 2.4 GS/s. Its partition is that of release 1.2 and its top
+was laid out again with the repair. It is signed off at commit
+``d2c7f75``, whose fresh clone gave SIGNOFF PASS at both levels of the
+grade and built its views (``runs/release-08.rst``). This section gives what differs from 1.1
 for the chip. The figures in the other sections are those of 1.1.
 
 The grade fits the place of 1.1 in the chip. The outline (3561.6 x
@@ -491,7 +496,7 @@ the top's register share. Its ``scan_en`` and ``test_mode`` have 3 ns.
 Views of the grade
 ~~~~~~~~~~~~~~~~~~
 
-The grade's views are those of release 1.2. ``make handoff`` writes them
+The grade's views are those of release 1.2.1. ``make handoff`` writes them
 into ``build/2g4/handoff/<level>/`` beside those of 1.1, and ``make
 handoff-2g4`` writes them alone. The files have the same names and kinds of content as
 those of 1.1 (see Hand-off views), and ``build/2g4/handoff/contents.txt``

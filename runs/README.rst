@@ -421,6 +421,27 @@ area, and the die area where a run reached GDS.
      - 
      - 
      - layouts unchanged
+   * - ``status-repair-01``
+     - top of 1.1.1 and of the grade
+     - repair of the ring-to-core boundary; 1.1.1 in metal and via layers
+       on 11 spare gates and 4 tie cells, 50 nets rerouted; grade top laid
+       out afresh, fill list chosen again, fill bound +14.2 ps
+     - +0.512 top 1.1.1, +0.651 top grade
+     - 0
+     - +0.067 top 1.1.1, +0.073 top grade
+     - routed
+     - 0
+     - cells unchanged (1.1.1); grade partition byte-identical to 1.2
+   * - ``release-08``
+     - both, all releases
+     - releases 1.1.1 and 1.2.1 from a fresh clone of ``f5bc748``: every
+       level PASS; own checks passed but the grade's coupling bound
+     - +0.654 partition, +0.651 top (grade); +0.512 top 1.1.1
+     - 0
+     - +0.101 partition, +0.073 top (grade); +0.067 top 1.1.1
+     - routed
+     - 0
+     - 1.0 and the grade's partition byte-identical to ``release-07``
 
 ``signoff.csv`` holds the figures of each level's last whole sign-off run
 with ``--record``.
