@@ -60,8 +60,11 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Bound core to ring crossings to one core period
 # Status levels pass per-bit synchronizers and events a toggle handshake. The
 # engine state crosses in a code that changes one bit a core cycle, so this
-# bound also keeps its bits in order (release 1.0 changes both at the end of
-# a stop).
+# bound also keeps its bits in order. The exception is a start sampled on the
+# edge on which the engine stops. Running then rises as stopping falls, and a
+# ring edge between the two reads stopping or stopped, both states that the
+# engine has just left. Release 1.0 changes both bits at the end of every
+# stop.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $core_period
 
 # Drop hold from core to ring, whose receivers are synchronizers

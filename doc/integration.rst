@@ -426,10 +426,11 @@ Release 1.2.1 is the 2.4 GS/s grade of the block. It has the function of
 release 1.1.1, and both levels are laid out afresh with the core clock at
 6.666 ns (150 MHz) instead of 7.5 ns, so the 16 samples of each cycle
 reach the DAC at 2.4 GS/s. Its partition is that of release 1.2 and its top
-was laid out again with the repair. It is signed off at commit
-``d2c7f75``, whose fresh clone gave SIGNOFF PASS at both levels of the
-grade and built its views (``runs/release-08.rst``). This section gives what differs from 1.1
-for the chip. The figures in the other sections are those of 1.1.
+was laid out again with the repair. A fresh clone of commit ``f5bc748``
+gave SIGNOFF PASS at both levels of the grade and built its views
+(``runs/release-08.rst``), but the release is not signed off, because the
+coupling check fails on it (see the README). This section gives what
+differs from 1.1 for the chip. The figures in the other sections are those of 1.1.
 
 The grade fits the place of 1.1 in the chip. The outline (3561.6 x
 1780.8 um), the 270 signal pins with their shapes and layers, the north

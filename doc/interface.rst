@@ -491,7 +491,9 @@ software start (see Software start). A request meets these outcomes:
   that edge wins if it would be accepted alone, and the write is then refused
   (``ERROR[1]``).
 * ``CONTROL.set kernel valid`` is performed after every earlier request, so
-  software sets it after the last kernel write.
+  software sets it after the last kernel write. It sets kernel valid on the
+  edge after the one that takes it, so a start sampled on the edge that
+  takes it sees kernel valid as it was.
 
 Requests are performed in the order they are accepted.
 

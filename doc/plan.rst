@@ -257,11 +257,17 @@ Four kinds of signal cross between the domains. Requests go from the ring
 to the core as a held payload qualified by a synchronized toggle. Status
 levels come back through per-bit synchronizers, and events through a
 handshake. The engine state (running, stopping) crosses as a code that
-changes one bit a core cycle: at the end of a stop running falls a cycle
-before stopping, and the ring reads running low with stopping high as
-stopping. The one-core-period bound on the crossing keeps the bits of the
-code in order. Release 1.0 changes both bits at one edge, so its ring can
-read running for one ring cycle at the end of a stop. The BIST start goes from the TAP to the core, and the
+changes one bit a core cycle in every case but one. At the end of a stop
+running falls a cycle before stopping, and the ring reads running low with
+stopping high as stopping. The one-core-period bound on the crossing keeps
+these changes in order. The exception is a start sampled on the edge on
+which the engine stops. Running then rises on the edge on which stopping
+falls, and a ring edge between the two arrivals reads stopping or stopped
+for one ring cycle. Both are states that the engine was in within the last
+two core cycles, so the status stays within the lag that
+``doc/interface.rst`` gives. Release 1.0 changes both bits at one edge at
+the end of every stop, so its ring can read running for one ring cycle
+then. The BIST start goes from the TAP to the core, and the
 BIST result returns with done synchronized and the result bits qualified by
 done. Each reset is also synchronized into the partner domains, so a reset
 of one side is never seen as a request or an event.
@@ -893,8 +899,9 @@ Release 1.1.1 adds to it, on the same layouts, the repair of three faults at
 the ring-to-core boundary (``doc/interface.rst`` names them): the core keeps
 counting ignored starts and keeps a waiting ready event while its link to
 the ring is down, ``STATUS[1]`` shows ready only while no commit is busy,
-and running and stopping cross in a code that changes one bit a cycle, from
-two flops that have no reset. Only releases 1.1.1 and 1.2.1 are handed off.
+and running and stopping cross from two flops that have no reset, in a code
+that changes one bit a cycle except when a start is sampled on the edge on
+which the engine stops (see Clocks, modes and resets). Only releases 1.1.1 and 1.2.1 are handed off.
 
 The base layers of both levels are fixed, so the change is made in metal
 and via layers alone, with the spare gates that 1.0 placed:

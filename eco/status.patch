@@ -1,4 +1,4 @@
-Cross the engine state one bit a cycle, show ready only for the last commit, and keep ignored starts and ready events while the link is down
+Cross the engine state so that a stop ends in order, show ready only for the last commit, and keep ignored starts and ready events while the link is down
 
 --- a/rtl/eps_cfg_xfer.sv
 +++ b/rtl/eps_cfg_xfer.sv
@@ -43,7 +43,7 @@ Cross the engine state one bit a cycle, show ready only for the last commit, and
      end else if (!core_linked) begin
        ignored_toggle <= 1'b0;
        ignored_pending <= ignored_total;
-@@ -300,16 +297,28 @@
+@@ -300,16 +297,30 @@
    end
  
    // register core status
@@ -61,11 +61,13 @@ Cross the engine state one bit a cycle, show ready only for the last commit, and
      end
    end
  
-+  // register the engine state in a code that changes one bit a cycle
++  // register the engine state
 +  // At the end of a stop running falls a cycle ahead of stopping, and the ring
-+  // reads running low with stopping high as stopping. The two flops have no
-+  // reset, so a core reset clears them in the same order on the clock, which
-+  // runs through the reset.
++  // reads running low with stopping high as stopping. A start sampled on the
++  // edge on which the engine stops makes running rise as stopping falls, and
++  // a ring edge between the two reads stopping or stopped, both states that
++  // the engine has just left. The two flops have no reset, so a core reset
++  // clears them in the same order on the clock, which runs through the reset.
 +  always_ff @(posedge clk) begin
 +    core_running <= running;
 +    core_stopping <= core_stopping ? core_running : stopping;
@@ -74,7 +76,7 @@ Cross the engine state one bit a cycle, show ready only for the last commit, and
    // synchronize core state
    // These synchronizers are kept out of the ring reset, so STATUS is right in
    // the first frame after a ring reset.
-@@ -318,7 +327,7 @@
+@@ -318,7 +329,7 @@
    eps_sync #(.WIDTH(6)) u_core_state_sync (
      .clk(ring_clk),
      .rst_n(1'b1),

@@ -28,7 +28,8 @@ sdc = ["constraints/riomar_eps_bist.sdc"]
 # Core to ring status
 # Release 1.0 registers running and stopping side by side, and both change at
 # the end of a stop, so the ring can read running for one cycle then. Release
-# 1.1 and the grade cross them in a code that changes one bit at a time.
+# 1.1 and the grade cross them in a code that changes one bit at a time,
+# except at a start sampled on the edge on which the engine stops.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_xfer.core_status"]

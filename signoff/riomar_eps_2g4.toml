@@ -31,7 +31,7 @@ sdc = ["constraints/riomar_eps_2g4_bist.sdc"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_xfer.core_status", "u_cfg_xfer.core_running", "u_cfg_xfer.core_stopping"]
-reason = "ready, kernel valid and BIST active are levels that pass per-bit synchronizers; running and stopping cross in a code that changes one bit a core cycle, so the one-core-period bound on the crossing keeps its bits in order"
+reason = "ready, kernel valid and BIST active are levels that pass per-bit synchronizers; running and stopping cross in a code that changes one bit a core cycle, so the one-core-period bound on the crossing keeps its bits in order, except when a start is sampled on the edge on which the engine stops, where running rises as stopping falls and a ring edge between the two reads stopping or stopped, both states that the engine has just left"
 
 # Partition views of the grade's own partition layout, whose sign-off run
 # the levels check reads

@@ -35,7 +35,7 @@ reason = "the metal-only change keeps 1.0's register names, so the layout's core
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_xfer.core_status"]
-reason = "ready, kernel valid and BIST active are levels that pass per-bit synchronizers; core_status[3:2] hold running and stopping in a code that changes one bit a core cycle, so the one-core-period bound on the crossing keeps its bits in order"
+reason = "ready, kernel valid and BIST active are levels that pass per-bit synchronizers; core_status[3:2] hold running and stopping in a code that changes one bit a core cycle, so the one-core-period bound on the crossing keeps its bits in order, except when a start is sampled on the edge on which the engine stops, where running rises as stopping falls and a ring edge between the two reads stopping or stopped, both states that the engine has just left"
 
 # Partition views of the 1.0 layout
 [[macro]]
