@@ -453,7 +453,7 @@ north spurs keep their 14 um. Connect your grid to the same ten taps as for
 Modes and budgets
 ~~~~~~~~~~~~~~~~~
 
-The grade is signed off in the same three modes, with these constraints.
+The grade's sign-off runs use the same three modes, with these constraints.
 The top's ``shift`` mode keeps the constraints of 1.0, since the chains
 shift at 40 ns in every release.
 
